@@ -1,0 +1,53 @@
+# SYNTHESIS
+GATESYN ?= gatesyn
+SYNTH_TOOL_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+
+# Reads RTL_FILES and the flow constraints, writes the netlist, reports and the equivalence reference into $(1).
+synthesize = RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1
+
+# LAYOUT
+# The stock flow runs with the router in place of openroad. Its .odb files are the router's own, so
+# other tools get DEF.
+LAYPNR ?= /usr/local/bin/laypnr
+LAYOUT_TOOL_VERSION := $(shell $(LAYPNR) --version 2>/dev/null)
+FLOW_TOOL = OPENROAD_EXE=$(LAYPNR)
+layout_script = $(LAYPNR) -exit $(1)
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, with the SRAMs compared at their pins. Scan shift is
+# held off. The checker refuses paths through a symbolic link and inputs in its working folder, so
+# it runs in the real build folder with its inputs one folder below.
+EQCHECK ?= eqcheck
+EQCHECK_TOOL_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
+EQCHECK_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# $(1) work folder, $(2) netlist, $(3) synthesis folder with the reference and stages
+define check_equivalence
+rm -rf $(1) && mkdir -p $(1)/in
+cp $(3)/reference.v $(3)/reference.v.boxes $(2) $(1)/in/
+cp -r $(3)/stages $(1)/in/stages
+printf '%s\n' \
+	"input_paths:" \
+	"  - ['in/reference.v', 'in/reference.v.boxes']" \
+	"  - ['in/$(notdir $(2))', 'in/reference.v.boxes']" \
+	"verilog_design1_top: 'altair_bse'" \
+	"verilog_design2_top: 'altair_bse'" \
+	"liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(EQCHECK_LIBS),'$(lib)')))]" \
+	"mode: replace" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock: ['clk', 'ring_clk']" \
+	"control_rule: off" \
+	"constants: {scan_en: 0}" \
+	"hints: ['in/stages']" \
+	"threads: $(NUM_CORES)" \
+	"budget_wall_s: 1200" \
+	"report_json: report.json" \
+	"log_file: eqcheck.log" > $(1)/job.yaml
+cd $(1) && $(EQCHECK) --config job.yaml
+endef
+
+space := $(subst ,, )
+comma := ,
