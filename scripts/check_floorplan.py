@@ -1,0 +1,342 @@
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+TARGET_UTILIZATION = 0.46
+UTILIZATION_TOLERANCE = 0.01
+ASPECT = 1.3
+ASPECT_TOLERANCE = 0.05
+KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_LAYERS = ["Metal1", "Metal5", "TopMetal1"]
+SLICE_NAME = re.compile(r"^g_slice\\?\[(\d+)\\?\]\.u_slice\.u_(low|high)\.")
+PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+
+
+class Check:
+    def __init__(self):
+        self.misses = []
+        self.notes = []
+
+    def expect(self, condition, message):
+        if not condition:
+            self.misses.append(message)
+        return condition
+
+    def note(self, message):
+        self.notes.append(message)
+
+
+def read_make_variables(path):
+    values = {}
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if found:
+            values[found.group(1)] = found.group(2)
+    return values
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = float(words[1]) * float(words[3])
+    return sizes
+
+
+def synthesized_area(netlist, sizes):
+    cells = macros = 0.0
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    for line in Path(netlist).read_text().splitlines():
+        found = pattern.match(line)
+        if not found or found.group(1) not in sizes:
+            continue
+        if found.group(1) == SRAM:
+            macros += sizes[SRAM]
+        else:
+            cells += sizes[found.group(1)]
+    return cells, macros
+
+
+def overlaps(box, area):
+    return box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3]
+
+
+def microns(block, rect):
+    unit = block.getDbUnitsPerMicron()
+    return [rect.xMin() / unit, rect.yMin() / unit, rect.xMax() / unit, rect.yMax() / unit]
+
+
+def check_outline(check, block, core, netlist_area, macro_area):
+    die = microns(block, block.getDieArea())
+    width, height = die[2] - die[0], die[3] - die[1]
+    check.expect(width > height and abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
+                 f"outline {width:.2f} x {height:.2f} um is not about {ASPECT}:1, wider than tall")
+    keepout = [die[0] + 0.8 * width, die[1] + 0.75 * height, die[2], die[3]]
+    keepout_in_core = max(0.0, core[2] - keepout[0]) * max(0.0, core[3] - keepout[1])
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = (netlist_area + macro_area) / (core_area - keepout_in_core)
+    check.expect(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"starting utilization {100 * utilization:.2f}% is not {100 * TARGET_UTILIZATION:.0f}% "
+                 f"+- {100 * UTILIZATION_TOLERANCE:.0f}")
+    check.note(f"die {width:.2f} x {height:.2f} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
+    check.note(f"utilization at the start {100 * utilization:.2f}% of the core less the keep-out, "
+               f"{100 * (netlist_area + macro_area) / core_area:.2f}% of the whole core")
+    placed = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                 if not inst.getMaster().isFiller()) / block.getDbUnitsPerMicron() ** 2
+    check.note(f"utilization as placed {100 * placed / (core_area - keepout_in_core):.2f}% of the core less "
+               f"the keep-out, {100 * placed / core_area:.2f}% of the whole core")
+    return die, keepout
+
+
+def check_keepout(check, block, keepout):
+    for inst in block.getInsts():
+        if overlaps(microns(block, inst.getBBox()), keepout):
+            check.expect(False, f"instance {inst.getName()} lies in the keep-out")
+    for row in block.getRows():
+        check.expect(not overlaps(microns(block, row.getBBox()), keepout), f"row {row.getName()} reaches into the keep-out")
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if overlaps(microns(block, box), keepout):
+                    check.expect(False, f"supply wire of {net.getName()} lies in the keep-out")
+                    break
+        wire = net.getWire()
+        if wire is not None and overlaps(microns(block, wire.getBBox()), keepout):
+            check.expect(False, f"wire of {net.getName()} reaches into the keep-out")
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                check.expect(not overlaps(microns(block, box), keepout), f"pin {bterm.getName()} lies in the keep-out")
+
+    covered = any(not blockage.isSoft() and contains(microns(block, blockage.getBBox()), keepout)
+                  for blockage in block.getBlockages())
+    check.expect(covered, "no hard placement blockage covers the keep-out")
+    obstructed = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
+                  if contains(microns(block, obstruction.getBBox()), keepout)}
+    missing = [layer for layer in KEEPOUT_LAYERS if layer not in obstructed]
+    check.expect(not missing, f"no routing obstruction covers the keep-out on {', '.join(missing)}")
+
+
+def contains(outer, inner, slack=0.01):
+    return outer[0] <= inner[0] + slack and outer[1] <= inner[1] + slack and \
+        outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack
+
+
+def check_macros(check, block, core, keepout):
+    slots = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != SRAM:
+            continue
+        found = SLICE_NAME.match(inst.getName())
+        if not check.expect(found, f"SRAM {inst.getName()} names no slice and half"):
+            continue
+        slots[(int(found.group(1)), found.group(2))] = (inst, microns(block, inst.getBBox()))
+    if not check.expect(len(slots) == 8, f"found {len(slots)} SRAMs in slice slots, expected 8"):
+        return None
+
+    for (index, half), (inst, box) in slots.items():
+        status = inst.getPlacementStatus()
+        check.expect(status in ("FIRM", "LOCKED", "COVER"), f"SRAM {inst.getName()} is {status}, not fixed")
+        check.expect(box[2] <= keepout[0] + 0.01, f"SRAM {inst.getName()} reaches east of the keep-out's west edge")
+
+    placed = list(slots.values())
+    for first in range(len(placed)):
+        for second in range(first + 1, len(placed)):
+            check.expect(not overlaps(placed[first][1], placed[second][1]),
+                         f"SRAMs {placed[first][0].getName()} and {placed[second][0].getName()} overlap")
+
+    channels = {}
+    for index in range(4):
+        low_inst, low = slots[(index, "low")]
+        high_inst, high = slots[(index, "high")]
+        check.expect(low_inst.getOrient() == "MX", f"slice {index} lower SRAM is {low_inst.getOrient()}, not MX")
+        check.expect(high_inst.getOrient() == "R0", f"slice {index} upper SRAM is {high_inst.getOrient()}, not R0")
+        check.expect(abs(low[0] - high[0]) < 0.01 and high[1] > low[3],
+                     f"slice {index} SRAMs do not face each other across a channel")
+        channels[index] = [low[0], low[3], low[2], high[1]]
+        check.note(f"slice {index} channel {high[1] - low[3]:.2f} um high")
+
+    west = [channels[0], channels[1]]
+    east = [channels[2], channels[3]]
+    check.expect(all(abs(box[0] - west[0][0]) < 0.01 for box in west) and
+                 all(abs(box[0] - east[0][0]) < 0.01 for box in east) and east[0][0] > west[0][2],
+                 "slices 0 and 1 are not the west column and slices 2 and 3 the east one")
+    check.expect(channels[0][1] < channels[1][1] and channels[2][1] < channels[3][1],
+                 "slices 0 and 2 are not at the bottom of their columns")
+    check.expect(abs(slots[(0, "low")][1][1] - core[1]) < 0.01 and abs(slots[(2, "low")][1][1] - core[1]) < 0.01,
+                 "the array does not sit on the south edge of the core")
+    hub = [west[0][2], core[1], east[0][0], max(box[3] for _, box in slots.values())]
+    check.note(f"hub {hub[2] - hub[0]:.2f} um wide")
+    return {"channels": channels, "hub": hub, "east": max(box[2] for _, box in slots.values())}
+
+
+def check_pins(check, block, die, array):
+    channel = array["channels"][0]
+    middle = (die[0] + die[2]) / 2
+    rules = [
+        ("corr_", "west", lambda x, y: channel[1] <= y <= channel[3], "beside slice 0's channel"),
+        ("clk", "west", lambda x, y: True, ""),
+        ("rst_n", "west", lambda x, y: True, ""),
+        ("res_", "south", lambda x, y: array["hub"][0] <= x <= array["hub"][2], "below the hub"),
+        ("scan_", "south", lambda x, y: x >= array["east"], "east of the array"),
+        ("ring_", "north", lambda x, y: x <= middle, "in the west half"),
+    ]
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        rule = next((rule for rule in rules if name.startswith(rule[0])), None)
+        if not check.expect(rule, f"port {name} has no pin rule"):
+            continue
+        prefix, edge, where, words = rule
+        boxes = [microns(block, box) for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if not check.expect(boxes, f"port {name} has no placed pin"):
+            continue
+        for box in boxes:
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            side = {"west": box[0] <= die[0] + 0.01, "east": box[2] >= die[2] - 0.01,
+                    "south": box[1] <= die[1] + 0.01, "north": box[3] >= die[3] - 0.01}
+            check.expect(side[edge], f"port {name} is not on the {edge} edge")
+            check.expect(where(x, y), f"port {name} at ({x:.1f}, {y:.1f}) is not {words}")
+            layer = bterm.getBPins()[0].getBoxes()[0].getTechLayer().getName()
+            check.expect(layer in SIGNAL_LAYERS, f"port {name} is on {layer}, above Metal5")
+
+
+def check_scan(check, block):
+    flops = scan_flops = 0
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if re.match(r"^sg13g2_(df|dlh|dll)", master):
+            flops += 1
+            check.expect(False, f"{inst.getName()} ({master}) is no scan flop")
+        elif master.startswith("sg13g2_sdf"):
+            scan_flops += 1
+            enable = inst.findITerm("SCE")
+            source = trace_to_port(enable.getNet()) if enable is not None else None
+            check.expect(source == ("scan_en", 0), f"SCE of {inst.getName()} does not come from scan_en")
+    check.expect(scan_flops > 0, "the design has no scan flops")
+    check.note(f"{scan_flops} scan flops, {flops} other flops")
+
+
+def trace_to_port(net, inversions=0, depth=0):
+    """The port and the count of inversions behind a net, through buffers, inverters and delay cells."""
+    if net is None or depth > 64:
+        return None
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm.getName(), inversions % 2
+    for iterm in net.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        master = iterm.getInst().getMaster().getName()
+        if not PASS_THROUGH.match(master):
+            return None
+        inputs = [other for other in iterm.getInst().getITerms() if other.isInputSignal()]
+        if len(inputs) != 1:
+            return None
+        return trace_to_port(inputs[0].getNet(), inversions + (1 if "_inv" in master else 0), depth + 1)
+    return None
+
+
+def check_layers(check, block, settings):
+    check.expect(settings.get("MAX_ROUTING_LAYER") == "Metal5",
+                 f"the flow routes signals up to {settings.get('MAX_ROUTING_LAYER')}, not Metal5")
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            layers = {box.getTechLayer().getName() for swire in net.getSWires() for box in swire.getWires()
+                      if not box.isVia()}
+            stray = sorted(layers - set(SUPPLY_LAYERS))
+            check.expect(not stray, f"supply net {net.getName()} has wires on {', '.join(stray)}")
+            for bterm in net.getBTerms():
+                pin_layers = {box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()}
+                check.expect(pin_layers == {"TopMetal1"}, f"supply pins of {net.getName()} are on {sorted(pin_layers)}")
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        import odb
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            step = decoder.next()
+            if step == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer.getRoutingLevel() > 0 and layer.getName() not in SIGNAL_LAYERS:
+                check.expect(False, f"signal net {net.getName()} is routed on {layer.getName()}")
+                break
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--platform", required=True)
+    args = parser.parse_args()
+
+    import odb
+
+    check = Check()
+    platform = Path(args.platform)
+    lefs = [platform / "lef/sg13g2_tech.lef", platform / "lef/sg13g2_stdcell.lef", platform / f"lef/{SRAM}.lef"]
+    for path in [Path(args.def_file), Path(args.netlist), Path(args.config), Path(args.outline), *lefs]:
+        if not path.is_file() or path.stat().st_size == 0:
+            print(f"check_floorplan: FAIL, {path} is missing or empty")
+            return 1
+
+    settings = read_make_variables(args.config)
+    settings.update(read_make_variables(args.outline))
+    core = [float(value) for value in settings.get("CORE_AREA", "").split()]
+    if len(core) != 4:
+        print(f"check_floorplan: FAIL, {args.outline} gives no CORE_AREA")
+        return 1
+
+    db = odb.dbDatabase.create()
+    for lef in lefs:
+        odb.read_lef(db, str(lef))
+    odb.read_def(db.getTech(), args.def_file)
+    block = db.getChip().getBlock() if db.getChip() else None
+    if block is None or not block.getInsts():
+        print(f"check_floorplan: FAIL, {args.def_file} holds no placed design")
+        return 1
+
+    cells, macros = synthesized_area(args.netlist, read_lef_sizes(lefs[1:]))
+    if not check.expect(cells > 0 and macros > 0, f"{args.netlist} holds no cells or no SRAMs"):
+        cells = macros = 0.0
+    die, keepout = check_outline(check, block, core, cells, macros)
+    check_keepout(check, block, keepout)
+    array = check_macros(check, block, core, keepout)
+    if array:
+        check_pins(check, block, die, array)
+    check_scan(check, block)
+    check_layers(check, block, settings)
+
+    for line in check.notes:
+        print(f"check_floorplan: {line}")
+    shown = check.misses[:40]
+    for line in shown:
+        print(f"check_floorplan: MISS {line}")
+    if len(check.misses) > len(shown):
+        print(f"check_floorplan: MISS and {len(check.misses) - len(shown)} more")
+    print(f"check_floorplan: {'FAIL' if check.misses else 'PASS'}, {len(check.misses)} misses")
+    return 1 if check.misses else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except SystemExit:
+        raise
+    except Exception as error:
+        print(f"check_floorplan: FAIL, {type(error).__name__}: {error}")
+        sys.exit(2)
