@@ -48,7 +48,7 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_DIR)/altair_bse.sdc constraints/func.sdc \
 	flow/config.mk flow/floorplan.py flow/macro_place.tcl flow/pins.tcl flow/make_tracks.tcl \
-	flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl
+	flow/fastroute.tcl flow/post_floorplan.tcl flow/scan_replace.tcl flow/ties.tcl flow/pdn.tcl
 
 $(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) FORCE
 	@$(call stamp,$@,$(FLOORPLAN_INPUTS),$(LAYOUT_TOOL_VERSION))
@@ -65,7 +65,8 @@ floorplan: $(FLOORPLAN_ODB)
 
 # PLACEMENT
 PLACE_DEF := $(RESULTS)/3_place.def
-PLACE_INPUTS := $(FLOORPLAN_ODB) flow/config.mk flow/place_repair.tcl flow/place_final.tcl flow/export.tcl
+PLACE_INPUTS := $(FLOORPLAN_ODB) flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_final.tcl \
+	flow/export.tcl
 
 $(STAMPS)/place.hash: $(FLOORPLAN_ODB) FORCE
 	@$(call stamp,$@,$(PLACE_INPUTS),$(LAYOUT_TOOL_VERSION))
@@ -100,3 +101,5 @@ ci-flow: synth floorplan place check-floorplan equivalence
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include $(ROOT)/checks.mk

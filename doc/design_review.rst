@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the specification before design work, in three parts: ordinary
+operation, limits and mode changes, and budgets. Each finding below has its failing case, its
+severity, the fix that the plan now carries, and the bench run (``+test=NAME``) or flow run that
+covers it. Run records are under ``runs/``.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - With 256 cells back to back, cell 255 of millisecond 7 reaches its E7 add while cell 0 of
+       millisecond 8 is at E2. A closing select that moves on ``corr_som`` adds window 7's energy
+       into field 8. With 2 cells this hits half the grid.
+     - medium
+     - Each cell carries its closing offset, discard bit and write-instead-of-add bit from
+       acceptance to E7.
+     - ``grid`` (2 and 256 cells across millisecond boundaries), ``workload``
+   * - O2
+     - ``LANES`` of 5 or 10 does not divide into four identical slices, and shared lanes would
+       overwrite results without a result store.
+     - medium
+     - Only 20 lanes fit this floorplan. The first synthesis decides, and 20 is kept unless the
+       count is far above 30,000.
+     - run ``runs/r01_trial_synthesis.rst``: 18,803 cells with 20 lanes
+   * - O3
+     - SRAM inputs need about 1.05 ns (slow) and 0.41 ns (fast) of hold against 0.12 to 0.3 ns of
+       clock-to-output from registers that reload on the write edge.
+     - medium
+     - The macros are clocked slightly early, and about one delay cell is budgeted for each of the
+       584 data and address pins, in the channel area.
+     - fast-corner hold after the clock tree (routed run); channel area from the placement run
+   * - O4
+     - If the millisecond count starts at 0 and only short windows are discarded, offset 19's first
+       window counts and it wins the first dump.
+     - low
+     - ``m = 0`` is the first millisecond after a clear, every closing with ``m < 20`` is
+       discarded, and the first dump follows millisecond ``20(D+1) - 1``.
+     - ``grid`` (first dump after a clear with ``D = 1``)
+   * - O5
+     - Offsets 3 and 11 both peaking at 9000 could give either winner.
+     - low
+     - Ties go to the lower offset, then to the lower cell.
+     - ``ties``
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - After two ring updates the toggle is back at 0. A compute reset alone resets the engine's
+       reference to 0, sees no change, and runs on defaults while the ring holds another grid.
+     - high
+     - The toggle synchronizer is not reset by ``rst_n``, and the engine takes the shadow
+       registers once after every release. A ring reset flips the toggle once after release, so
+       the engine takes the defaults.
+     - ``reset_compute`` and ``reset_ring`` (each reset alone after odd and even numbers of
+       updates, in mid-traffic)
+   * - L2
+     - With a release synchronizer on ``ring_rst_n``, the first two ``ring_clk`` edges after release
+       are lost, and ``D = 50`` loads as 12 or 200.
+     - high
+     - ``ring_rst_n`` is released on ``ring_clk`` outside the block, timed at the port like
+       ``ring_in``, and has no release synchronizer.
+     - ``reset_ring`` (a shift on the first ``ring_clk`` edge after release)
+   * - L3
+     - A short millisecond skips cell 99 in offset 7's closing millisecond after a dump, so its
+       field keeps the last period's total and becomes a false peak.
+     - medium
+     - The input stage frames the stream: missing cells are processed with a zero correlation,
+       extra ones are dropped, data before the first flag is dropped, and each event is counted.
+     - ``framing`` (early and late ``corr_som``, extra cells, data before the first flag)
+   * - L4
+     - Moving from 256 cells to 16 with ``D = 1023``, cell 255 never arrives, so the dump and the
+       new configuration never come.
+     - medium
+     - A configuration that the engine has taken comes into force at the next ``corr_som``,
+       dropping the period, clearing both memories and restarting at ``m = 0``.
+     - ``config`` (update mid-integration, during a scan and during the result stream)
+   * - L5
+     - A clamp on the 32-bit sum would be unreachable, since 256 x (2^24 - 1) is below 2^32.
+     - low
+     - The sum has no clamp, and the plan states the bound.
+     - ``saturation_grid`` (every accumulator saturated, largest sum)
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A 200 um channel gives each slice about 67% local density before the tree, repair and hold
+       cells, while the band above the array is nearly empty.
+     - medium
+     - Each channel's height comes from its slice's synthesized area at no more than 55% local
+       density after the tree and repair.
+     - placement density map and global-route overflow per channel (placement run record)
+   * - B2
+     - At 0.37 mm2 of cells, a west hub plus two columns reaches past 0.8 of the width, where the
+       keep-out caps the channels.
+     - medium
+     - The hub strip lies between the columns and the whole array stays west of the keep-out.
+     - ``make check-floorplan`` in CI (array clear of the keep-out, utilization by the plan's
+       definition)
+   * - B3
+     - Offset ``5p+2``'s two halves at opposite ends of the pair send its carry and peak compare
+       across the channel twice.
+     - low
+     - Its high 8 bits are bits 63:56 of macro ``2p+1``, across the channel from bits 63:48 of
+       macro ``2p``.
+     - placed timing of the E7 add and the peak loop (placement run record)
+
+Checked and found sound: the four-slot schedule at 1, 2 and 256 cells, the 7-cycle bound, the
+widths (see the plan), the SRAM read margin, the port budgets, pin counts per edge, scan shift at
+20 MHz, and the throughput figure of exactly 4.0 cycles per cell.
