@@ -1,0 +1,288 @@
+Altair-BSE plan
+===============
+
+Altair-BSE finds the data-bit edge and the strongest search cell of a weak GPS L1 C/A signal. A
+correlator bank outside the block streams one 1 ms complex correlation for each of up to 256
+search cells. For every cell we keep twenty 20 ms coherent partial sums, one for each possible
+bit-edge offset, square each window as it closes and add its energy to a 24-bit noncoherent
+accumulator. At each dump we scan the accumulators, report the peak cell and the noise floor of
+every offset, and name the winning offset and cell.
+
+The method is the maximum-likelihood bit synchronization of *GNSS Receivers for Weak Signals*
+(Ziedan), Section 1.8, with the twenty parallel bit-edge accumulations of its Section 3.2.2. The
+data-bit sign hypotheses of that section are out of scope. *GNSS Receiver Implementation on a
+DSP* (Humphreys et al.), in its section on tracking and calculation of observables, describes
+the histogram method of bit synchronization that this engine replaces at weak signal levels.
+
+The block is one flat hard macro in IHP SG13G2, signed off at 120 MHz at the slow corner
+(1.08 V, 125 C) with 5% OCV. The top module and the sign-off level are both ``altair_bse``.
+Everything seen at the ports is specified in ``doc/interface.rst``. This note covers the
+structure, the schedule, the clocks and the physical plan, and derives their sizes and margins.
+
+Units
+-----
+
+======================= ===================================================================
+Module                  Job
+======================= ===================================================================
+``altair_bse``          top, wiring only
+``bse_input``           input register, cell and millisecond counters, framing, ``corr_ready``
+``bse_sequencer``       four-slot schedule, SRAM address and controls, memory clear, dump start
+``bse_slice`` (4)       one macro pair: read registers, 5 partial lanes, closing select,
+                        5 accumulator lanes, 5 dump lanes
+``bse_energy``          joins the closing partial, squares I and Q, drops 4 LSBs
+``bse_result``          winner search and the 21-word result stream
+``bse_ring``            shift register, shadow configuration, update toggle, ``ring_out``
+``bse_config_sync``     configuration crossing into ``clk``
+``bse_sram``            one ``RM_IHPSG13_1P_512x64_c2_bm_bist``, BIST inputs tied off
+``bse_clock_gate``      ``sg13g2_slgcp_1``, test enable on ``scan_mode``
+``bse_sync``            two-stage synchronizer
+``bse_reset_sync``      asynchronous assert, synchronous release, bypassed in scan mode
+======================= ===================================================================
+
+Widths
+------
+
+We keep every value exact and derive each width from the input range.
+
+- A correlation component lies in -32 to 31. A window sums at most 20 of them, so a partial lies
+  in -640 to 620 and fits 11 bits two's complement with room to spare.
+- The closing energy is at most 2 x 640^2 = 819,200, a 20-bit value. After the 4 LSBs are
+  dropped it is at most 51,200, so the energy path is 16 bits wide.
+- An accumulator saturates at 2^24 - 1. At full scale this takes 328 windows of one offset, about
+  6.6 s of signal at 50 bps.
+- The noise sum adds at most 256 accumulators, 256 x (2^24 - 1) = 4,294,967,040, which is below
+  2^32. The 32-bit sum therefore has no clamp.
+
+Memory rows
+-----------
+
+Eight single-port 512 x 64 macros are read and written together as one 512-bit row. Address bit 8
+selects the row kind (0 partial, 1 accumulator) and bits 7 to 0 the cell. Twenty offsets of 24
+bits need 480 of the 512 bits.
+
+Macros ``2p`` and ``2p+1`` form slice ``p`` and hold offsets ``5p`` to ``5p+4`` in both row kinds:
+
+============== ================ ================ ======================
+Macro          Bits 23:0        Bits 47:24       Bits 63:48
+============== ================ ================ ======================
+``2p``         offset ``5p``    offset ``5p+1``  offset ``5p+2``, bits 15:0
+``2p+1``       offset ``5p+3``  offset ``5p+4``  bits 63:56 hold offset ``5p+2``, bits 23:16;
+                                                 bits 55:48 are written as zero
+============== ================ ================ ======================
+
+In a partial row a field holds I in bits 10:0 and Q in bits 21:11, and bits 23:22 are zero. In an
+accumulator row the field is the unsigned accumulator. Keeping the same fields in both row kinds
+puts each offset's adders, accumulator and dump lane beside the one macro pair that stores it. The
+two halves of offset ``5p+2`` sit at the same end of both macros' pin edges, so its carry stays
+local.
+
+Four-slot schedule
+------------------
+
+A cell needs two reads (its partial row and its accumulator row) and two writes. With one port
+that is four SRAM cycles, so a cell can start every four cycles at best. A full grid of 256 cells
+takes 1,024 cycles, 8.5 us of each 1 ms, and the engine is idle for the rest.
+
+Both reads of a cell fall in its own group and both writes in the next group. Edge ``E0`` is the
+first edge of cell ``c``'s group.
+
+====== ================================ =====================================================
+Edge   SRAM access                      Cell ``c``
+====== ================================ =====================================================
+E0     read partial row of ``c``
+E1     read accumulator row of ``c``    partial row captured at the macros
+E2     write partial row of ``c-1``     accumulator row captured; partials plus correlation
+                                        registered, closing offset cleared; closing partial
+                                        registered in each slice
+E3     write accumulator row of ``c-1`` accumulator row moved to the hold register; closing
+                                        partial joined in ``bse_energy``
+E4     read partial row of ``c+1``      I squared and Q squared registered
+E5     read accumulator row of ``c+1``  energy ``(I*I + Q*Q) >> 4`` registered
+E6     write partial row of ``c``       energy registered in each slice
+E7     write accumulator row of ``c``   saturating add into the closing field, to ``A_DIN``
+====== ================================ =====================================================
+
+The accumulator write of cell ``c`` must fall in slot 3 of the next group, E7, because E8 reads
+the partial row of cell ``c+2``. The accumulator write therefore lands exactly 7 cycles after the
+partial read. The path from the partial read to that write holds six register stages (E1 to E6)
+and the E7 add, and no stage can be added to it. The squares and the add are kept in separate
+cycles so that each stage fits the period (see the timing budget below).
+
+Cells of two milliseconds overlap in this pipeline. Each cell therefore carries its own closing
+offset, discard bit and write-instead-of-add bit from acceptance to E7. The slices clear and select
+with the copy at E2 and add with the copy at E7.
+
+With a grid of one cell, the next correlation would read the row that the previous one has not yet
+written. The sequencer then leaves one group empty, so a one-cell grid runs at eight cycles per
+cell.
+
+Dump
+----
+
+Millisecond ``m`` closes offset ``m mod 20``. The first millisecond after a memory clear is
+``m = 0``, and every closing with ``m < 20`` is discarded, because those windows began before the
+clear. The first dump follows millisecond ``20(D+1) - 1`` and later dumps every ``20D``
+milliseconds, so each offset closes exactly ``D`` complete windows in every period.
+
+The scan starts once the accumulator write of the last cell of the period's last millisecond has
+landed. It reads one accumulator row a cycle, so it takes ``N`` cycles with 20 lanes
+(``256 x 20 / LANES`` at the largest grid). Each lane keeps a running peak, the cell of that peak
+and a 32-bit sum for its offset. The peak update is a single-cycle loop of a 24-bit compare and
+select, and a new peak needs a strictly larger value. Accumulators are not cleared by the scan. A
+flag for each offset, set by the scan, makes the next closing of that offset write its energy
+instead of adding it.
+
+``bse_result`` then sends the twenty offset words and the winner word. The winner is found by a
+running compare as the offset words leave, so it costs one comparator and no extra cycles.
+
+Clocks and modes
+----------------
+
+There are two clock domains. ``clk`` runs everything but the configuration ring. ``ring_clk`` runs
+the ring and is asynchronous to ``clk``.
+
+====== ========== =========== ========== ============
+Mode   ``scan_en`` ``scan_mode`` ``clk``  ``ring_clk``
+====== ========== =========== ========== ============
+func   0          0           8.333 ns   50 ns
+shift  1          1           50 ns      50 ns
+====== ========== =========== ========== ============
+
+Setup uncertainty is 250 ps and hold uncertainty 50 ps on both clocks, with 5% derates, early and
+late, on cells and nets. The only data crossing is the configuration, from ``ring_clk`` to
+``clk``. Its control is the ring's update toggle, which passes a two-stage ``bse_sync``. The shadow
+registers hold still between updates and are taken as qualified data once the synchronized toggle
+has changed. The crossing and the asynchronous ``rst_n`` input keep a maximum-delay bound of one
+``clk`` period.
+
+Clock gating is by ``bse_clock_gate``. We gate the lane registers, the dump lanes outside a dump
+and the read registers outside their slots. The SRAMs need no gate, since ``A_MEN`` is low in idle
+slots. In scan mode every gate is forced open through its test enable.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously. ``rst_n`` is released through
+``bse_reset_sync``. After release the sequencer clears all 512 rows, one a cycle, and only then
+raises ``corr_ready``. ``ring_rst_n`` is released on ``ring_clk`` by the ring controller outside
+the block, so it is timed at the port like ``ring_in`` and reaches the ring registers without a
+synchronizer. The ring can therefore take a shift on the first ``ring_clk`` edge after release.
+
+The two domains must agree on the configuration after either reset alone, whatever number of
+updates came before. The toggle synchronizer is not reset by ``rst_n``, and while ``rst_n`` is
+asserted the engine's reference copy follows the inverse of the synchronized toggle. After every
+release the engine therefore sees a change and takes the shadow registers once. A ring reset returns
+the shadow registers to their defaults and flips the toggle once on the first ``ring_clk`` edge
+after release, so the engine takes the defaults.
+
+Scan
+----
+
+Every flip-flop is a scan flop. There are nine chains, chains 0 to 7 on ``clk`` and chain 8 on
+``ring_clk``, so no chain mixes clock domains and no lockup latch is needed. Chains are stitched by
+location after a first global placement, and no chain ends on a synchronizer's first stage. Shift
+runs at 20 MHz on both clocks.
+
+Timing budget
+-------------
+
+The SRAM read is the hardest path. The macro's clock-to-output at the slow corner is about
+6.45 ns, 6.77 ns with the 5% derate. With 250 ps of uncertainty and about 0.3 ns of setup for a
+scan flop, about 1.0 ns is left for the wire from ``A_DOUT`` to its register. Every ``A_DOUT``
+bit therefore goes straight into a flip-flop placed at its pin. Clocking the macros slightly ahead
+of their read registers adds to this margin.
+
+The SRAM inputs need about 1.05 ns of hold at the slow corner and 0.41 ns at the fast corner, more
+than a flip-flop's clock-to-output. The same early clock at the macros helps here too, and we
+budget about one delay cell for each of the 584 data and address pins that stay short
+(64 ``A_DIN`` and 9 ``A_ADDR`` on each of the eight macros), placed at the pins.
+
+Port budgets count from the mean clock arrival at the registers.
+
+============ ============== ============== ==========================================
+Ports        Outside (max)  Inside         Note
+============ ============== ============== ==========================================
+``corr_``    3.75 ns        4.33 ns        8.333 - 3.75 - 0.25, input register at the west edge
+``res_``     3.3 ns         4.78 ns        outputs straight from flip-flops
+``ring_``    20 ns          29.75 ns       on ``ring_clk``
+others       3.3 ns         4.78 ns        ``rst_n`` and scan ports, per the specification
+============ ============== ============== ==========================================
+
+Minimum input and output delays are 0 ns, so hold at the ports gets no help from outside. Every
+input is driven by ``sg13g2_buf_4`` and every output drives 10 fF.
+
+Floorplan
+---------
+
+We count utilization as the synthesized standard-cell area plus the macro area, over the core less
+the keep-out, and start at 46%. ``flow/floorplan.py`` derives the outline from the synthesized
+netlist. With the figures of run r02 (303,981 um2 of cells and 1,200,819 um2 of macros) the core
+needs 1,504,800 / (0.46 x 0.95) = 3.44 mm2, which at 1.3:1 gives about 2116 by 1628 um. On the
+row and site grid the core is 2119.20 by 1625.40 um and the die 2139.36 by 1648.08 um. The
+sign-off tool's ``utilisation_pct`` counts the whole core, so it reads about 5% lower (43.7%).
+
+The array is two columns of two facing pairs. In each pair the lower macro is mirrored (MX) so
+that both pin edges face a shared horizontal channel, which holds that slice. A channel's height
+is its slice's area over the macro's width at 55% local density after the tree and repair:
+
+=================================== ===============
+Slice area, synthesized             62,360 um2
+Scan flops                          +10,349 um2
+Hold cells at 146 SRAM input pins   +2,384 um2
+Tree, ties and repair (x 1.25)      93,870 um2
+At 55% over 784.48 um               218 um
+=================================== ===============
+
+The channels of slices 1 and 3 are 220.68 um high. Those of slices 0 and 2 are 250.92 um, since
+slice 0's channel also holds ``bse_input`` at its west end. A hub strip between the two columns
+holds ``bse_sequencer``, ``bse_energy`` and ``bse_result``, and every channel opens onto it. Two
+columns of 784.48 um and a west margin of 25 um for vertical routes leave 107 um for the hub west
+of the keep-out, less than the 150 um first planned.
+
+::
+
+   north   ring_                                       +----------+
+          +--------------------------------------------+ keep-out |
+          | ring, configuration sync                   |          |
+          +-----------------+-----+-----------------+  +----------+
+          | macro 3 (R0)    |     | macro 7 (R0)    |             |
+          | slice 1 channel |     | slice 3 channel |             |
+          | macro 2 (MX)    | hub | macro 6 (MX)    |             |
+          | macro 1 (R0)    |     | macro 5 (R0)    |             |
+   west   | slice 0 channel |     | slice 2 channel |             |
+   corr_  | macro 0 (MX)    |     | macro 4 (MX)    |             |
+          +-----------------+-----+-----------------+-------------+
+   south                     res_                    scan_
+
+The keep-out in the northeast corner, one fifth of the width by one quarter of the height, is
+reserved for the chip's process and temperature monitor. It holds no cell, wire or strap of ours.
+The whole array, hub included, stays west of the keep-out's west edge, so the columns are not
+limited by the keep-out's height. The array sits against the south and west edges, where both data
+ports are. The macros block Metal1 to Metal4, and Metal5 runs horizontally, so no signal crosses a
+macro vertically. Vertical routes use the hub strip, the west margin and the strip east of the
+array.
+
+``bse_input`` sits at the west end of slice 0's channel beside the ``corr_`` pins. The ``res_``
+pins are on the south edge below the hub and the ``scan_`` pins on the south edge east of the
+array. The ``ring_`` pins are on the west half of the north edge, above the band that holds the ring
+and its synchronizers. The strip east of the array, below the keep-out, is free for spreading.
+
+
+Size
+----
+
+The dump lane count ``LANES`` sets most of the area. It is 20, the largest accepted value and the
+only one that divides into four identical slices. The trial synthesis (run r01) gave 18,803 cells,
+and the synthesis of run r02 18,397, against the specification's estimate of about 30,000. We
+neither pad nor cut the function to reach the estimate, so the planned size of the block is the
+synthesized count, about 18,400 cells before scan, the clock tree and hold repair.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. The Metal5
+straps also cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The block's
+supply pins are its TopMetal1 straps, which the chip feeds from TopMetal2. Signals stay on Metal1 to
+Metal5, and TopMetal2 belongs to the chip. Static IR drop must stay within 3% of the supply on each
+rail, measured from the TopMetal1 pins.
