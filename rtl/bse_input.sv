@@ -57,6 +57,7 @@ module bse_input (
   logic [9:0]  dump_last;
   logic        config_pending;
   logic        idle_since_clear;
+  logic        som_waiting;      // a corr_som is offered and not taken
 
   // ACCEPTANCE
 
@@ -80,8 +81,8 @@ module bse_input (
 
   assign fill = buffer_som && started && !complete;
   assign start = buffer_som && !fill;
-  assign cell_available = buffer_full && !(buffer_som && config_pending);
-  assign clear_request = buffer_full && buffer_som && config_pending;
+  assign cell_available = buffer_full;
+  assign clear_request = config_pending && som_waiting && !buffer_full;
 
   always_comb begin
     cell_index = next_cell;
@@ -105,8 +106,13 @@ module bse_input (
 
   // BUFFER AND READY
 
+  // While a new configuration waits, corr_ready rises only for an offered
+  // correlation without corr_som. The corr_som that brings the configuration
+  // into force is left at the port until the memories are clear.
   logic buffer_full_next;
   logic dump_wait_next;
+  logic pending_next;
+  logic offer_continues;
 
   always_comb begin
     buffer_full_next = buffer_full;
@@ -131,9 +137,11 @@ module bse_input (
     end else begin
       buffer_full <= buffer_full_next;
       dump_wait <= dump_wait_next;
-      corr_ready <= !buffer_full_next && !dump_wait_next && !clearing;
+      corr_ready <= !buffer_full_next && !dump_wait_next && !clearing && (!pending_next || offer_continues);
     end
   end
+
+  assign offer_continues = corr_valid && !corr_som && !transfer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,6 +205,7 @@ module bse_input (
   logic apply_config;
 
   assign apply_config = clear_start || (config_taken && idle_since_clear);
+  assign pending_next = !clear_start && (config_pending || (config_taken && !idle_since_clear));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,17 +225,15 @@ module bse_input (
     if (!rst_n) begin
       config_pending <= 1'b0;
       idle_since_clear <= 1'b1;
+      som_waiting <= 1'b0;
     end else begin
-      if (clear_start) begin
-        config_pending <= 1'b0;
-      end else if (config_taken && !idle_since_clear) begin
-        config_pending <= 1'b1;
-      end
+      config_pending <= pending_next;
       if (clear_start) begin
         idle_since_clear <= 1'b1;
-      end else if (transfer || issue) begin
+      end else if (transfer) begin
         idle_since_clear <= 1'b0;
       end
+      som_waiting <= corr_valid && corr_som && !transfer;
     end
   end
 

@@ -49,7 +49,6 @@ module bse_sequencer (
   } mode_t;
 
   mode_t       mode;
-  logic [1:0]  slot;          // slot of the access prepared in this cycle
   logic [7:0]  stage;         // stage[k]: edge E(k) of an issued cell is next
   logic [8:0]  count;         // row of the clear, cell of the scan
   logic        scan_reading;
@@ -61,16 +60,21 @@ module bse_sequencer (
 
   // ISSUE
 
-  // With a one-cell grid the next read of the cell would overtake the write of
-  // its previous visit, so one empty group is inserted.
+  // The accesses of a cell are prepared at issue, one cycle later, and six and
+  // seven cycles later, so the next cell may follow after 4 cycles, when its
+  // reads fall between those writes, or after 8 or more. With a one-cell grid
+  // the next read of the cell would overtake the write of its previous visit,
+  // so one empty group is inserted.
+  logic spacing;
   logic hazard;
   logic pipeline_empty;
   logic begin_scan;
   logic begin_clear;
 
+  assign spacing = (stage[2:0] == 3'd0) && (stage[6:4] == 3'd0);
   assign hazard = (grid_last == 8'd0) && stage[3];
   assign pipeline_empty = (stage == 8'd0);
-  assign issue = (mode == MODE_RUN) && (slot == 2'd0) && cell_available && !dump_wait && !hazard;
+  assign issue = (mode == MODE_RUN) && spacing && cell_available && !dump_wait && !hazard;
   assign begin_scan = (mode == MODE_RUN) && dump_wait && pipeline_empty && !result_busy;
   assign begin_clear = (mode == MODE_RUN) && !dump_wait && clear_request && pipeline_empty;
   assign clearing = (mode == MODE_CLEAR);
@@ -98,6 +102,7 @@ module bse_sequencer (
         next_read = scan_reading;
         next_address = {1'b1, count[7:0]};
       end
+      // run: two reads of the new cell, two writes of the one before
       default: begin
         if (issue) begin
           next_enable = 1'b1;
@@ -156,16 +161,15 @@ module bse_sequencer (
           end
         end
         MODE_SCAN: begin
-          if (scan_reading) begin
-            count <= count + 9'd1;
-            if (count[7:0] == grid_last) begin
-              scan_reading <= 1'b0;
-            end
+          count <= count + 9'd1;
+          if (count[7:0] == grid_last) begin
+            scan_reading <= 1'b0;
           end
           if (scan_done) begin
             mode <= MODE_RUN;
           end
         end
+        // run
         default: begin
           count <= '0;
           if (begin_scan) begin
@@ -183,14 +187,8 @@ module bse_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot <= '0;
       stage <= '0;
     end else begin
-      if (mode == MODE_RUN) begin
-        slot <= slot + 2'd1;
-      end else begin
-        slot <= '0;
-      end
       stage <= {stage[6:0], issue};
     end
   end

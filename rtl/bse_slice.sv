@@ -163,6 +163,8 @@ module bse_slice #(
 
   // HOLD REGISTERS
 
+  // After a scan the closing field starts from zero, so its energy replaces
+  // the old total.
   logic [4:0][23:0] hold;
 
   always_ff @(posedge hold_clock or negedge rst_n) begin
@@ -181,6 +183,8 @@ module bse_slice #(
 
   // ENERGY REGISTER
 
+  // Loaded every cycle, since the energy holds still around E6. Only the
+  // closing lane adds it, and not at all when the window is discarded.
   logic [15:0] slice_energy;
   logic [4:0]  energy_select;
 
