@@ -377,6 +377,13 @@ Otherwise it comes into force at the next correlation with ``corr_som`` high:
 - It then takes the held correlation as cell 0 of millisecond ``m = 0`` under
   the new configuration.
 
+While a taken configuration waits for its ``corr_som``, ``corr_ready`` rises
+only in the cycle after a correlation without ``corr_som`` has been offered, so
+that the ``corr_som`` correlation is never taken under the old configuration. A
+sender that waits for ``corr_ready`` before it raises ``corr_valid`` therefore
+stalls in that window. Such a sender is outside this specification, since a
+sender holds valid without waiting for ready.
+
 Correlations without ``corr_som`` that arrive between the taking and that
 ``corr_som`` belong to the old period. They are framed under the old
 configuration, and their events are counted. A result stream in progress is
