@@ -144,8 +144,8 @@ Handshakes
 ----------
 
 The correlation and result ports use valid and ready. A transfer takes place on
-a rising edge of ``clk`` at which both are high. The sender holds valid and its
-data steady until the transfer. ``corr_ready`` may be low in any cycle and does
+a rising edge of ``clk`` at which both are high. The sender raises valid without
+waiting for ready, and holds valid and its data steady until the transfer. ``corr_ready`` may be low in any cycle and does
 not depend on ``corr_valid`` in the same cycle. ``res_valid`` stays high, and
 ``res_data`` and ``res_last`` stay steady, until the word has been taken. The
 receiver may hold ``res_ready`` low for as long as it likes, and no word is lost.
