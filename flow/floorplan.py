@@ -152,11 +152,12 @@ def plan(netlist, lefs):
 
     # Columns and hub
     west = snap_up(core[0] + WEST_MARGIN, SITE_WIDTH)
-    room = keepout[0] - west - 2 * macro_width
-    hub = snap_down(min(HUB_WIDTH, room), SITE_WIDTH)
+    # The east column is snapped down, so that rounding never pushes it into the keep-out.
+    east_column = snap_down(min(west + macro_width + HUB_WIDTH, keepout[0] - macro_width), SITE_WIDTH)
+    hub = east_column - west - macro_width
     if hub < HUB_LEAST:
         sys.exit(f"floorplan: the hub would be {hub:.1f} um wide; the array does not fit west of the keep-out")
-    column_x = [west, snap_up(west + macro_width + hub, SITE_WIDTH)]
+    column_x = [west, east_column]
     array_east = column_x[1] + macro_width
 
     # Pairs, bottom up: lower macro mirrored, channel, upper macro, then the backs' gap.
