@@ -217,9 +217,9 @@ Floorplan
 
 We count utilization as the synthesized standard-cell area plus the macro area, over the core less
 the keep-out, and start at 46%. ``flow/floorplan.py`` derives the outline from the synthesized
-netlist. With the figures of run r02 (303,981 um2 of cells and 1,200,819 um2 of macros) the core
-needs 1,504,800 / (0.46 x 0.95) = 3.44 mm2, which at 1.3:1 gives about 2116 by 1628 um. On the
-row and site grid the core is 2119.20 by 1625.40 um and the die 2139.36 by 1648.08 um. The
+netlist. With the figures of run r03 (303,526 um2 of cells and 1,200,819 um2 of macros) the core
+needs 1,504,345 / (0.46 x 0.95) = 3.44 mm2, which at 1.3:1 gives about 2116 by 1627 um. On the
+row and site grid the core is 2118.72 by 1625.40 um and the die 2138.88 by 1648.08 um. The
 sign-off tool's ``utilisation_pct`` counts the whole core, so it reads about 5% lower (43.7%).
 
 The array is two columns of two facing pairs. In each pair the lower macro is mirrored (MX) so
@@ -237,8 +237,8 @@ At 55% over 784.48 um               218 um
 The channels of slices 1 and 3 are 220.68 um high. Those of slices 0 and 2 are 250.92 um, since
 slice 0's channel also holds ``bse_input`` at its west end. A hub strip between the two columns
 holds ``bse_sequencer``, ``bse_energy`` and ``bse_result``, and every channel opens onto it. Two
-columns of 784.48 um and a west margin of 25 um for vertical routes leave 107 um for the hub west
-of the keep-out, less than the 150 um first planned.
+columns of 784.48 um and a west margin of 25 um for vertical routes leave 106.88 um for the hub
+west of the keep-out, less than the 150 um first planned.
 
 ::
 
@@ -274,9 +274,9 @@ Size
 
 The dump lane count ``LANES`` sets most of the area. It is 20, the largest accepted value and the
 only one that divides into four identical slices. The trial synthesis (run r01) gave 18,803 cells,
-and the synthesis of run r02 18,397, against the specification's estimate of about 30,000. We
+and the synthesis of run r03 18,332, against the specification's estimate of about 30,000. We
 neither pad nor cut the function to reach the estimate, so the planned size of the block is the
-synthesized count, about 18,400 cells before scan, the clock tree and hold repair.
+synthesized count, about 18,300 cells before scan, the clock tree and hold repair.
 
 Power grid
 ----------

@@ -14,12 +14,12 @@ The design is **not signed off**. Open items are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock | 8.333 ns (120 MHz), slow corner, 5% OCV | placed setup WNS +0.697 ns, TNS 0 (ideal clocks) | r02 |
-| Throughput | at most 4.0 cycles per cell | see `runs/runs.csv` | bench `workload` |
-| Cells | about 30,000 (planned) | 18,397 synthesized with `LANES` = 20 | r02 |
+| Compute clock | 8.333 ns (120 MHz), slow corner, 5% OCV | placed setup WNS +0.484 ns, TNS 0 (ideal clocks) | r03 |
+| Throughput | at most 4.0 cycles per cell | 4.0 cycles per cell | bench `workload`, r03 |
+| Cells | about 30,000 (planned) | 18,332 synthesized with `LANES` = 20 | r03 |
 | Dump lanes | 20 planned, 5 to 20 accepted | 20 | r01 |
-| Outline | about 1.3:1 at 46% starting utilization | die 2139.36 x 1648.08 um, 45.92% | r02 |
-| Keep-out | northeast, 1/5 width x 1/4 height | empty of cells, pins and straps | r02 |
+| Outline | about 1.3:1 at 46% starting utilization | die 2138.88 x 1648.08 um, 45.91% | r03 |
+| Keep-out | northeast, 1/5 width x 1/4 height | empty of cells, pins and straps | r03 |
 | Static IR drop | at most 3% per rail | not yet measured | |
 | Global-route overflow | none at any stage | not yet routed | |
 
