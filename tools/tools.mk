@@ -23,10 +23,21 @@ EQCHECK_TOOL_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 EQCHECK_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-# $(1) work folder, $(2) netlist, $(3) synthesis folder with the reference and stages
+# The scan chains drive scan_out after layout, where the RTL ties it low, so the reference is written
+# without scan_out and the netlist's copy keeps it as an inner wire.
+define drop_scan_out
+python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	text, ports = re.subn(r",\s*scan_out\s*\)", ")", text, count=1); \
+	text, outputs = re.subn(r"\boutput\s+\[8:0\]\s+scan_out\s*;", "wire [8:0] scan_out;", text, count=1); \
+	sys.exit("no scan_out port in " + sys.argv[1]) if ports + outputs != 2 else open(sys.argv[2], "w").write(text)' $(1) $(2)
+endef
+
+# $(1) work folder, $(2) netlist, $(3) synthesis folder with the stages
 define check_equivalence
 rm -rf $(1) && mkdir -p $(1)/in
-cp $(3)/reference.v $(3)/reference.v.boxes $(2) $(1)/in/
+$(GATESYN) ref --top altair_bse $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) --remove-port scan_out \
+	-o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1
+$(call drop_scan_out,$(2),$(1)/in/$(notdir $(2)))
 cp -r $(3)/stages $(1)/in/stages
 printf '%s\n' \
 	"input_paths:" \
