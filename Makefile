@@ -17,7 +17,7 @@ CHECK_FLOORPLAN_REPORT := $(BUILD)/check_floorplan.txt
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL)
 
-.PHONY: all synth floorplan place picture check-floorplan equivalence ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route gds views clock-report ir check-layout picture picture-routed check-floorplan equivalence ci-flow clean-flow FORCE
 all: place picture check-floorplan
 
 # CONTENT STAMPS
@@ -44,16 +44,26 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 
 synth: $(SYNTH_NETLIST)
 
+# SRAM VIEWS
+# Run-time copies of the SRAM views that hold A_DOUT to the constraints' 64 fF in place of 6.4e-14 pF.
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(BUILD)/libs/$(SRAM)_$(corner).lib)
+
+$(BUILD)/libs/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	grep -q 'max_capacitance  : 0.064' $@
+
 # FLOORPLAN
 FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_DIR)/altair_bse.sdc constraints/func.sdc \
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_DIR)/altair_bse.sdc constraints/func.sdc $(SRAM_LIBS) \
 	flow/config.mk flow/floorplan.py flow/macro_place.tcl flow/pins.tcl flow/make_tracks.tcl \
-	flow/fastroute.tcl flow/post_floorplan.tcl flow/scan_replace.tcl flow/ties.tcl flow/pdn.tcl
+	flow/fastroute.tcl flow/post_floorplan.tcl flow/scan_replace.tcl flow/ties.tcl flow/corridor_rows.tcl flow/pdn.tcl
 
 $(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) FORCE
 	@$(call stamp,$@,$(FLOORPLAN_INPUTS),$(LAYOUT_TOOL_VERSION))
 
-$(FLOORPLAN_ODB): $(STAMPS)/floorplan.hash
+$(FLOORPLAN_ODB): $(STAMPS)/floorplan.hash $(SRAM_LIBS)
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --out $(FLOORPLAN_DIR) \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 	mkdir -p $(RESULTS)
@@ -73,9 +83,113 @@ $(STAMPS)/place.hash: $(FLOORPLAN_ODB) FORCE
 
 $(PLACE_DEF): $(STAMPS)/place.hash
 	$(ORFS) do-place
-	RESULTS_DIR=$(RESULTS) $(call layout_script,flow/export.tcl)
+	RESULTS_DIR=$(RESULTS) EXPORT_STAGE=3_place $(call layout_script,flow/export.tcl)
 
 place: $(PLACE_DEF)
+
+# CLOCK TREE
+CTS_ODB := $(RESULTS)/4_cts.odb
+CTS_INPUTS := $(PLACE_DEF) flow/config.mk flow/cts.mk flow/cts_plan.tcl flow/cts_repair.tcl constraints/flow.sdc constraints/func.sdc
+
+$(STAMPS)/cts.hash: $(PLACE_DEF) FORCE
+	@$(call stamp,$@,$(CTS_INPUTS),$(LAYOUT_TOOL_VERSION))
+
+$(CTS_ODB): $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+	RESULTS_DIR=$(RESULTS) EXPORT_STAGE=4_cts $(call layout_script,flow/export.tcl)
+
+cts: $(CTS_ODB)
+
+# ROUTING
+# Global routing must end without overflow, also after each incremental repair, before the detailed
+# router starts. Fill cells (no decap) follow detailed routing.
+ROUTE_ODB := $(RESULTS)/5_route.odb
+ROUTE_INPUTS := $(RESULTS)/4_cts.def flow/config.mk flow/route.mk flow/grt_setup.tcl
+LOGS := $(BUILD)/logs/ihp-sg13g2/altair_bse/base
+REPORTS := $(BUILD)/reports/ihp-sg13g2/altair_bse/base
+
+$(STAMPS)/route.hash: $(CTS_ODB) FORCE
+	@$(call stamp,$@,$(ROUTE_INPUTS),$(LAYOUT_TOOL_VERSION))
+
+$(ROUTE_ODB): $(STAMPS)/route.hash
+	rm -f $(REPORTS)/congestion*.rpt
+	$(ORFS) do-5_1_grt
+	grep -A12 'Final congestion report' $(LOGS)/5_1_grt.log | grep -E '^Total +[0-9]+ +[0-9]+ .* 0 / +0 / +0$$'
+	! ls $(REPORTS)/congestion_post_*.rpt 2>/dev/null
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	RESULTS_DIR=$(RESULTS) EXPORT_STAGE=5_route $(call layout_script,flow/export.tcl)
+
+route: $(ROUTE_ODB)
+
+# GDS
+# The final report writes the final DEF, netlist and SPEF; the GDS is merged with the kit's cells
+# and the SRAM layout.
+GDS := $(RESULTS)/6_final.gds
+
+$(STAMPS)/gds.hash: $(ROUTE_ODB) FORCE
+	@$(call stamp,$@,$(RESULTS)/5_route.def flow/config.mk flow/route.mk,$(LAYOUT_TOOL_VERSION))
+
+$(GDS): $(STAMPS)/gds.hash
+	$(ORFS) do-finish do-gds
+
+gds: $(GDS)
+
+# HAND-OFF VIEWS
+# Abstract LEF, a Liberty model for each corner (each in a session of its own, from constraints
+# without the driving cells, which name the slow library), the final netlist, SPEF and SDC.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow fast typ
+VIEW_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(BUILD)/libs/$(SRAM)_slow_1p08V_125C.lib
+VIEW_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(BUILD)/libs/$(SRAM)_fast_1p32V_m55C.lib
+VIEW_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(BUILD)/libs/$(SRAM)_typ_1p20V_25C.lib
+
+$(STAMPS)/views.hash: $(GDS) FORCE
+	@$(call stamp,$@,$(GDS) $(RESULTS)/6_final.sdc flow/views.tcl,$(LAYOUT_TOOL_VERSION))
+
+$(VIEWS)/altair_bse.lef: $(STAMPS)/views.hash
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(VIEWS)/views.sdc
+	$(foreach corner,$(VIEW_CORNERS),RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$(corner) \
+		VIEW_SDC=$(VIEWS)/views.sdc VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
+		$(call layout_script,flow/views.tcl) > $(VIEWS)/$(corner).log 2>&1 &&) true
+	cp $(GDS) $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/altair_bse.sdc
+	rm $(VIEWS)/views.sdc
+
+views: $(VIEWS)/altair_bse.lef
+
+# CLOCK TREE REPORT
+# Insertion delay and skew per clock, for the port registers and the SRAMs, on the final layout
+# with its parasitics, one corner a session.
+clock-report: $(GDS)
+	$(foreach corner,slow fast typ,CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(RESULTS)/6_final.spef \
+		CLOCK_CORNER=$(corner) CLOCK_REPORT=$(REPORTS)/clock_$(corner).txt PLATFORM_DIR=$(PLATFORM_DIR) \
+		SRAM_LIB_DIR=$(BUILD)/libs openroad -exit scripts/clock_report.tcl > $(REPORTS)/clock_$(corner).log 2>&1 &&) true
+	cat $(REPORTS)/clock_slow.txt $(REPORTS)/clock_fast.txt $(REPORTS)/clock_typ.txt
+
+# STATIC IR DROP
+# Fed only where the chip's TopMetal2 straps cross the block's TopMetal1 pins (flow/feed_points.py),
+# at the typical corner. ir/sources.toml holds the same points for sign-off.
+IR := $(BUILD)/ir
+IR_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(BUILD)/libs/$(SRAM)_typ_1p20V_25C.lib
+
+$(IR)/ir_drop.txt: $(GDS) flow/feed_points.py flow/ir_drop.tcl
+	rm -rf $(IR) && mkdir -p $(IR)
+	python3 flow/feed_points.py --def $(RESULTS)/6_final.def --out $(IR)
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(IR)/final.sdc
+	RESULTS_DIR=$(RESULTS) IR_DIR=$(IR) IR_SDC=$(IR)/final.sdc IR_LIBS="$(IR_LIBS)" \
+		$(call layout_script,flow/ir_drop.tcl) > $(IR)/ir_drop.log 2>&1
+	cat $@
+	awk '{ if ($$(NF - 4) + 0 > 3.0) bad = 1 } END { exit bad }' $@
+
+ir: $(IR)/ir_drop.txt
+
+# ROUTED LAYOUT CHECK
+# The floorplan and scan checks on the routed design, before the final report drops the obstructions.
+check-layout: $(ROUTE_ODB)
+	openroad -python -exit scripts/check_floorplan.py --def $(RESULTS)/5_route.def --outline $(FLOORPLAN_DIR)/outline.mk \
+		--netlist $(SYNTH_NETLIST) --config flow/config.mk --platform $(PLATFORM_DIR) | tee $(BUILD)/check_layout.txt; \
+		exit $${PIPESTATUS[0]}
 
 # PICTURE
 $(STAMPS)/picture.hash: $(PLACE_DEF) FORCE
@@ -87,6 +201,15 @@ $(PICTURE): $(STAMPS)/picture.hash
 		openroad -exit flow/picture.tcl
 
 picture: $(PICTURE)
+
+ROUTED_PICTURE := $(BUILD)/pictures/routed.png
+
+$(ROUTED_PICTURE): $(ROUTE_ODB) flow/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/5_route.def PICTURE_PNG=$@ \
+		openroad -exit flow/picture.tcl
+
+picture-routed: $(ROUTED_PICTURE)
 
 # CHECKS
 check-floorplan: $(PLACE_DEF)

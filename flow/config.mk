@@ -16,9 +16,13 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+# The SRAM views give A_DOUT a capacitance limit of 6.4e-14 pF, which no cell meets, and repair put a
+# buffer on every read data pin for it. The flow reads run-time copies that hold A_DOUT to 64 fF, as
+# the constraints do. SRAM_LIB_DIR is made by the Makefile.
+SRAM_LIB_DIR ?= $(BUILD_DIR)/libs
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
 
 # Repair works on the slow and the fast corner at once, so that hold into the SRAMs is mended where it is worst.
 export CORNERS = slow fast
@@ -44,11 +48,17 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Scan flops are swapped in before the grid is built, since scan replacement on this kit fails once it exists.
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+# Scan flops are swapped in before the grid is built, since scan replacement on this kit fails once it
+# exists. Tie cells are then grouped, one for each SRAM and value and one for each other tied pin.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export SKIP_REPAIR_TIE_FANOUT = 1
+export PRE_PDN_TCL = $(FLOW_DIR)/corridor_rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
+# The scan chains are stitched by place after the first global placement, before the pins are placed.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # Channels are sized for 55% after the tree and repair, so the placer spreads no denser than that.
 export PLACE_DENSITY = 0.55
 
@@ -58,13 +68,7 @@ export GPL_TIMING_DRIVEN = 0
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_final.tcl
 
-# CLOCK TREE
-# The kit's fanout limit of 8 binds the tree's leaves too.
-export CTS_CLUSTER_SIZE = 8
-
-# Hold into the SRAMs needs about 1 ns at the slow corner, so repair keeps a margin there.
-export HOLD_SLACK_MARGIN = 0.1
-
-# FINISHING
-# Decap cells break rule M1.b here, so only fill cells are placed.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Settings of the clock tree and of routing live in files of their own, so that a change to them
+# runs the flow again from that stage only.
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -189,6 +189,17 @@ def plan(netlist, lefs):
         gaps.append([x, round(top_of_first, 3), round(x + macro_width, 3), round(top_of_first + BACK_GAP, 3)])
 
     hub_box = [round(column_x[0] + macro_width, 3), core[1], column_x[1], array_top]
+
+    # Corridors: the hub and the west strip between the two rows of channels, flanked by macros on
+    # both sides. They carry every wire from one row of slices to the other and hold no cells.
+    between = [round(slots["0 high"][1], 3), round(slots["1 low"][1] + macro_height, 3)]
+    corridors = [[hub_box[0], between[0], hub_box[2], between[1]],
+                 [core[0], between[0], west, between[1]]]
+
+    # The result stage takes the hub below the corridor, next to the res_ pins, and the energy stage
+    # the hub above it. Spread over both rows, their own wires filled the corridor.
+    result_box = [hub_box[0], hub_box[1], hub_box[2], between[0]]
+    energy_box = [hub_box[0], between[1], hub_box[2], hub_box[3]]
     inset = INPUT_INSET * (channels[0][3] - channels[0][1])
     input_box = [core[0], round(channels[0][1] + inset, 3), snap(channels[0][0] + INPUT_WIDTH, SITE_WIDTH),
                  round(channels[0][3] - inset, 3)]
@@ -218,10 +229,13 @@ def plan(netlist, lefs):
         "hub": hub_box,
         "guides": {
             "input_stage": {"modules": ["u_input"], "box": input_box},
+            "result_stage": {"modules": ["u_result"], "box": result_box},
+            "energy_stage": {"modules": ["u_energy"], "box": energy_box},
         },
         "hub_width": round(hub_box[2] - hub_box[0], 3),
         "array": [west, core[1], round(array_east, 3), array_top],
         "back_gaps": gaps,
+        "corridors": corridors,
         "slots": slots,
         "macro_size": [macro_width, macro_height],
         "pins": pins,
@@ -237,6 +251,7 @@ def write_tcl(result, path):
         "set plan_guides [dict create]",
         f"set plan_array {{{' '.join(map(str, result['array']))}}}",
         "set plan_back_gaps {" + " ".join("{" + " ".join(map(str, box)) + "}" for box in result["back_gaps"]) + "}",
+        "set plan_corridors {" + " ".join("{" + " ".join(map(str, box)) + "}" for box in result["corridors"]) + "}",
         "set plan_channels [dict create]",
     ]
     for index, box in result["channels"].items():

@@ -38,10 +38,20 @@ foreach box $plan_back_gaps {
   odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
 }
 
+# CORRIDORS
+# The hub and the west strip between the rows of channels carry all wiring from one row of slices to
+# the other. Cells there took the vertical tracks that those wires need, and global routing overflowed.
+foreach box $plan_corridors {
+  lassign $box x0 y0 x1 y1
+  odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+}
+
 # MODULE GUIDES
 # bse_input stays at the west end of slice 0's channel, beside the corr_ pins and clear of the SRAM
-# pin edges. A guide is a fence that other cells keep out of, so the hub and the band get none: with
-# the sequencer fenced into the hub, slice logic was pushed into the other column's channels.
+# pin edges. bse_result takes the hub below the corridor and bse_energy the hub above it, so that
+# only the slices' own ports cross between the rows. A guide is a fence that other cells keep out of,
+# so the sequencer and the band get none: with the sequencer fenced into the hub, slice logic was
+# pushed into the other column's channels.
 dict for {name guide} $plan_guides {
   lassign $guide modules box
   lassign $box x0 y0 x1 y1
@@ -83,3 +93,4 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites $spacing
   }
 }
+

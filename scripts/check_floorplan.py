@@ -13,6 +13,8 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = ["Metal1", "Metal5", "TopMetal1"]
 SLICE_NAME = re.compile(r"^g_slice\\?\[(\d+)\\?\]\.u_slice\.u_(low|high)\.")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+CHAINS = 9
+SYNCHRONIZER_FIRST = re.compile(r"first_stage|u_reset_sync\.stages\\?\[0\\?\]")
 
 
 class Check:
@@ -109,7 +111,7 @@ def check_keepout(check, block, keepout):
                     check.expect(False, f"supply wire of {net.getName()} lies in the keep-out")
                     break
         wire = net.getWire()
-        if wire is not None and overlaps(microns(block, wire.getBBox()), keepout):
+        if wire is not None and any(overlaps([x, y, x, y], keepout) for x, y in wire_points(block, wire)):
             check.expect(False, f"wire of {net.getName()} reaches into the keep-out")
     for bterm in block.getBTerms():
         for pin in bterm.getBPins():
@@ -123,6 +125,23 @@ def check_keepout(check, block, keepout):
                   if contains(microns(block, obstruction.getBBox()), keepout)}
     missing = [layer for layer in KEEPOUT_LAYERS if layer not in obstructed]
     check.expect(not missing, f"no routing obstruction covers the keep-out on {', '.join(missing)}")
+
+
+def wire_points(block, wire):
+    """The points of a routed wire, in microns."""
+    import odb
+    unit = block.getDbUnitsPerMicron()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    points = []
+    while True:
+        step = decoder.next()
+        if step == odb.dbWireDecoder.END_DECODE:
+            return points
+        if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                    odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.POINT):
+            x, y = decoder.getPoint()
+            points.append((x / unit, y / unit))
 
 
 def contains(outer, inner, slack=0.01):
@@ -226,6 +245,84 @@ def check_scan(check, block):
     check.note(f"{scan_flops} scan flops, {flops} other flops")
 
 
+def clock_port(net, depth=0):
+    """The clock port behind a clock pin's net, through the tree's buffers and inverters and the clock gates."""
+    if net is None or depth > 64:
+        return None
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm.getName()
+    for iterm in net.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("sg13g2_slgcp") or master.startswith("sg13g2_lgcp"):
+            return clock_port(inst.findITerm("CLK").getNet(), depth + 1)
+        if PASS_THROUGH.match(master):
+            inputs = [other for other in inst.getITerms() if other.isInputSignal()]
+            return clock_port(inputs[0].getNet(), depth + 1) if len(inputs) == 1 else None
+    return None
+
+
+def next_in_chain(net, depth=0):
+    """The scan flop or the port that a chain's net reaches, through buffers and delay cells."""
+    if net is None or depth > 32:
+        return None
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+            return bterm
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("sg13g2_sdf") and iterm.getMTerm().getName() == "SCD":
+            return iterm
+        if PASS_THROUGH.match(master):
+            output = inst.findITerm("Y") or inst.findITerm("X")
+            found = next_in_chain(output.getNet(), depth + 1)
+            if found is not None:
+                return found
+    return None
+
+
+def check_chains(check, block):
+    """Nine chains from scan_in[k] to scan_out[k]: 0 to 7 on clk and balanced, 8 on ring_clk, every
+    scan flop in one chain, and no chain ending on a synchronizer's first stage."""
+    ports = {bterm.getName().replace("\\", ""): bterm for bterm in block.getBTerms()}
+    in_chains = set()
+    lengths = {}
+    for index in range(CHAINS):
+        start = ports.get(f"scan_in[{index}]")
+        if not check.expect(start is not None and start.getNet() is not None, f"scan_in[{index}] has no net"):
+            continue
+        wanted = "clk" if index < CHAINS - 1 else "ring_clk"
+        found = next_in_chain(start.getNet())
+        flops = []
+        while found is not None and not isinstance(found, type(start)) and len(flops) <= len(ports) + 10000:
+            inst = found.getInst()
+            if inst.getName() in in_chains:
+                check.expect(False, f"chain {index} comes back to {inst.getName()}")
+                break
+            in_chains.add(inst.getName())
+            flops.append(inst)
+            clock = clock_port(inst.findITerm("CLK").getNet())
+            check.expect(clock == wanted, f"chain {index}: {inst.getName()} is clocked by {clock}, not {wanted}")
+            found = next_in_chain(inst.findITerm("Q").getNet())
+        ends = found is not None and isinstance(found, type(start)) and found.getName().replace("\\", "") == f"scan_out[{index}]"
+        check.expect(ends, f"chain {index} does not end at scan_out[{index}]")
+        if flops:
+            check.expect(not SYNCHRONIZER_FIRST.search(flops[-1].getName()),
+                         f"chain {index} ends on the synchronizer stage {flops[-1].getName()}")
+        lengths[index] = len(flops)
+    scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    check.expect(scan_flops == in_chains, f"{len(scan_flops - in_chains)} scan flops are in no chain")
+    clock_lengths = [lengths.get(index, 0) for index in range(CHAINS - 1)]
+    check.expect(max(clock_lengths) - min(clock_lengths) <= 1, f"chains 0 to 7 are not balanced: {clock_lengths}")
+    check.note(f"scan chains of {', '.join(str(lengths.get(index, 0)) for index in range(CHAINS))} flops")
+
+
 def trace_to_port(net, inversions=0, depth=0):
     """The port and the count of inversions behind a net, through buffers, inverters and delay cells."""
     if net is None or depth > 64:
@@ -319,6 +416,7 @@ def main():
     if array:
         check_pins(check, block, die, array)
     check_scan(check, block)
+    check_chains(check, block)
     check_layers(check, block, settings)
 
     for line in check.notes:

@@ -9,6 +9,10 @@ gds = "build/flow/results/ihp-sg13g2/altair_bse/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+[[timing.macro_pin]]
+name = ["*/A_DOUT*"]
+reason = "the SRAM views limit A_DOUT to 6.4e-14 pF, a figure no cell input meets; the constraints hold these pins to 64 fF"
+
 # MODES
 [[mode]]
 name = "func"
@@ -51,3 +55,9 @@ reason = "scan flops and chains are added after synthesis"
 # POWER
 [power]
 workload = "test=workload"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "bse_reset_sync"
+text = ["scan_mode ? rst_n : stages[1]"]
+reason = "the testbench holds scan_mode low as functional operation requires; the bypass arm is run by the scan shift simulation of the netlist, in which the reset of the registers on clk comes through it"
