@@ -180,7 +180,8 @@ $(IR)/ir_drop.txt: $(GDS) flow/feed_points.py flow/ir_drop.tcl
 	RESULTS_DIR=$(RESULTS) IR_DIR=$(IR) IR_SDC=$(IR)/final.sdc IR_LIBS="$(IR_LIBS)" \
 		$(call layout_script,flow/ir_drop.tcl) > $(IR)/ir_drop.log 2>&1
 	cat $@
-	awk '{ if ($$(NF - 4) + 0 > 3.0) bad = 1 } END { exit bad }' $@
+	awk '/^VDD worst drop|^VSS worst drop/ { seen++; if ($$(NF - 4) + 0 > 3.0) bad = 1 } \
+		END { if (seen != 2) { print "ir: expected a VDD and a VSS line"; exit 1 } exit bad }' $@
 
 ir: $(IR)/ir_drop.txt
 

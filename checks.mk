@@ -3,16 +3,32 @@
 SIGNOFF_CONFIG := signoff/altair_bse.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci function early signoff-lock
-
-signoff-lock:
-	signoff lock
+.PHONY: ci function early signoff signoff-run own-checks doc-picture
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
 
 ci:
 	scripts/ci_steps.sh function synth floorplan place check-floorplan equivalence early
+
+# FULL SIGN-OFF
+# Rebuilds the block to GDS and its views, runs the sign-off command, then the project's own checks
+# of what the command does not measure.
+signoff-run: $(GDS) $(VIEWS)/altair_bse.lef
+	signoff run $(SIGNOFF_CONFIG) -j 12
+
+own-checks: $(GDS)
+	scripts/ci_steps.sh check-layout clock-report ir xcheck scan-shift
+
+signoff:
+	scripts/ci_steps.sh signoff-run own-checks
+
+# README PICTURE
+doc/layout.png: $(ROUTE_ODB) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/5_route.def PICTURE_PNG=$@ \
+		PICTURE_RESOLUTION=3.5 openroad -exit flow/picture.tcl
+
+doc-picture: doc/layout.png
