@@ -217,28 +217,34 @@ Floorplan
 
 We count utilization as the synthesized standard-cell area plus the macro area, over the core less
 the keep-out, and start at 46%. ``flow/floorplan.py`` derives the outline from the synthesized
-netlist. With the figures of run r03 (303,526 um2 of cells and 1,200,819 um2 of macros) the core
-needs 1,504,345 / (0.46 x 0.95) = 3.44 mm2, which at 1.3:1 gives about 2116 by 1627 um. On the
-row and site grid the core is 2118.72 by 1625.40 um and the die 2138.88 by 1648.08 um. The
-sign-off tool's ``utilisation_pct`` counts the whole core, so it reads about 5% lower (43.7%).
+netlist. With the figures of run r07 (311,159 um2 of cells and 1,200,819 um2 of macros) the core
+needs 1,511,978 / (0.46 x 0.95) = 3.46 mm2, which at 1.3:1 gives about 2121 by 1631 um. On the
+row and site grid the core is 2124.00 by 1629.18 um and the die 2144.16 by 1651.86 um. The
+sign-off tool's ``utilisation_pct`` counts the whole core, so it reads about 5% lower.
 
 The array is two columns of two facing pairs. In each pair the lower macro is mirrored (MX) so
 that both pin edges face a shared horizontal channel, which holds that slice. A channel's height
 is its slice's area over the macro's width at 55% local density after the tree and repair:
 
 =================================== ===============
-Slice area, synthesized             62,360 um2
+Slice area, synthesized             67,456 um2
 Scan flops                          +10,349 um2
 Hold cells at 146 SRAM input pins   +2,384 um2
-Tree, ties and repair (x 1.25)      93,870 um2
-At 55% over 784.48 um               218 um
+Tree, ties and repair (x 1.25)      100,236 um2
+At 55% over 784.48 um               232 um
 =================================== ===============
 
-The channels of slices 1 and 3 are 220.68 um high. Those of slices 0 and 2 are 250.92 um, since
-slice 0's channel also holds ``bse_input`` at its west end. A hub strip between the two columns
-holds ``bse_sequencer``, ``bse_energy`` and ``bse_result``, and every channel opens onto it. Two
-columns of 784.48 um and a west margin of 25 um for vertical routes leave 106.88 um for the hub
-west of the keep-out, less than the 150 um first planned.
+The channels of slices 1 and 3 are 234.36 um high. Those of slices 0 and 2 are 264.60 um, since
+slice 0's channel also holds ``bse_input`` at its west end. Two columns of 784.48 um and a west
+margin of 25 um for vertical routes leave 111.2 um for the hub strip west of the keep-out, less
+than the 150 um first planned.
+
+Every wire between the two rows of slices crosses the band where the backs of the lower and upper
+pairs meet, and the macros leave it only the hub and the west margin. Those two stretches are
+routing corridors with no rows. ``bse_result`` is fenced into the hub below the corridor, beside
+the ``res_`` pins, and ``bse_energy`` into the hub above it. ``bse_sequencer`` is free to settle
+near the channels it drives. Each slice is synthesized as a whole, so that its share of the result
+select stays in its channel and only its 66 result wires reach the hub (run r06).
 
 ::
 
@@ -274,15 +280,23 @@ Size
 
 The dump lane count ``LANES`` sets most of the area. It is 20, the largest accepted value and the
 only one that divides into four identical slices. The trial synthesis (run r01) gave 18,803 cells,
-and the synthesis of run r03 18,332, against the specification's estimate of about 30,000. We
-neither pad nor cut the function to reach the estimate, so the planned size of the block is the
-synthesized count, about 18,300 cells before scan, the clock tree and hold repair.
+and the synthesis of run r07, with each slice kept whole, 19,596, against the specification's
+estimate of about 30,000. We neither pad nor cut the function to reach the estimate, so the planned
+size of the block is the synthesized count, about 19,600 cells before scan, the clock tree and hold
+repair, and about 23,300 placed cells after them.
 
 Power grid
 ----------
 
 The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. The Metal5
-straps also cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The block's
-supply pins are its TopMetal1 straps, which the chip feeds from TopMetal2. Signals stay on Metal1 to
-Metal5, and TopMetal2 belongs to the chip. Static IR drop must stay within 3% of the supply on each
-rail, measured from the TopMetal1 pins.
+straps are 1.6 um wide at a pitch of 37.8 um (ten rows) and lie halfway between two rails, so that
+they never cover the stacked vias from the rails to TopMetal1. The TopMetal1 straps come in VDD and
+VSS pairs 12.5 um apart at a pitch of 75.6 um. Over the SRAMs a macro grid of Metal5 straps
+crosses the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). Nothing of the grid
+enters the keep-out.
+
+The block's supply pins are its TopMetal1 straps, which the chip feeds from TopMetal2. Signals stay
+on Metal1 to Metal5, and TopMetal2 belongs to the chip. Static IR drop must stay within 3% of the
+supply on each rail. We measure it with the supply fed only where TopMetal2 straps, every 151.2 um
+for each net, cross the TopMetal1 pins. The chip's own grid adds its share on top, so the block
+keeps well inside the limit.
