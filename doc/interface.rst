@@ -340,12 +340,12 @@ the value from before any shift on the same edge, and a shift and an update on
 one edge both happen.
 
 While ``ring_rst_n`` is low the shift register and ``ring_out`` are zero, the
-shadow holds the defaults (``N = 256``, ``D = 1``), and ``ring_shift`` and
-``ring_update`` are ignored. The ring controller releases ``ring_rst_n`` on
+shadow keeps its value, and ``ring_shift`` and ``ring_update`` are ignored. The ring controller releases ``ring_rst_n`` on
 ``ring_clk``, timed like ``ring_in``, and the ring has no release
 synchronizer, so a shift or update on the first rising edge after the release
-is taken. On that first edge the ring also tells the engine once that the
-configuration has changed, so that the engine takes the defaults. If
+is taken. On that first edge the shadow takes the defaults (``N = 256``,
+``D = 1``) and the ring tells the engine once that the configuration has
+changed, so that the engine takes the defaults. If
 ``ring_update`` is high on that same edge the engine is still told once, and
 takes the updated shadow.
 
@@ -356,8 +356,11 @@ Configuration in the engine
 The engine takes the shadow value within 10 cycles of ``clk`` after each
 ``ring_clk`` edge at which it is told of a change. It also takes the shadow
 once after every release of ``rst_n``, whatever happened in the ring before.
-Every taken configuration restarts the integration, even one equal to the
-configuration in force.
+A taken value whose two fields equal those of the last value taken changes
+nothing. Any other taken value is a new configuration and restarts the
+integration as below. Writing the configuration in force again therefore does
+not restart the engine, and neither does a ring reset while the defaults are
+in force.
 
 A taken configuration comes into force at once when no correlation has been
 accepted since the last memory clear began, for example right after a reset.
@@ -408,7 +411,7 @@ runs on the ring's configuration, whatever number of updates came before.
 ``ring_rst_n`` is asserted asynchronously and acts as described for the ring.
 The engine is not reset. It keeps its configuration until the first
 ``ring_clk`` edge after the release, then takes the defaults, which come into
-force like any new configuration. After either reset alone the two domains
+force like any new configuration unless they are already in force. After either reset alone the two domains
 agree on the configuration.
 
 

@@ -32,20 +32,42 @@ module bse_config_sync (
 
   // The shadow registers hold still between updates, so they are copied
   // without a synchronizer once the toggle has changed.
+  logic        copied;
+  logic        copied_after_reset;
+  logic [17:0] previous;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen <= 1'b0;
       after_reset <= 1'b1;
-      config_taken <= 1'b0;
+      copied <= 1'b0;
+      copied_after_reset <= 1'b0;
       taken_grid_last <= '0;
       taken_dump_length <= '0;
     end else begin
       toggle_seen <= toggle_synced;
       after_reset <= 1'b0;
-      config_taken <= take;
+      copied <= take;
+      copied_after_reset <= after_reset;
       if (take) begin
         taken_grid_last <= shadow[7:0];
         taken_dump_length <= shadow[17:8];
+      end
+    end
+  end
+
+  // NEW CONFIGURATION
+
+  // A copy equal to the last one changes nothing. The comparison is made on
+  // the copy, inside this clock domain, so no raw shadow bit reaches a control.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous <= '0;
+      config_taken <= 1'b0;
+    end else begin
+      config_taken <= copied && (copied_after_reset || {taken_dump_length, taken_grid_last} != previous);
+      if (copied) begin
+        previous <= {taken_dump_length, taken_grid_last};
       end
     end
   end

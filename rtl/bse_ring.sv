@@ -17,12 +17,11 @@ module bse_ring (
   logic        released;
 
   // The release of ring_rst_n is timed on ring_clk, so the first edge after it
-  // already takes a shift. That edge also flips the toggle once, so that the
-  // engine takes the defaults.
+  // already takes a shift. That edge also loads the defaults and flips the
+  // toggle once, so that the engine takes them.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       shift <= '0;
-      shadow <= DEFAULTS;
       update_toggle <= 1'b0;
       released <= 1'b0;
     end else begin
@@ -30,12 +29,22 @@ module bse_ring (
       if (ring_shift) begin
         shift <= {ring_in, shift[17:1]};
       end
-      if (ring_update) begin
-        shadow <= shift;
-      end
       if (ring_update || !released) begin
         update_toggle <= !update_toggle;
       end
+    end
+  end
+
+  // SHADOW
+
+  // The shadow has no asynchronous reset. Clearing the toggle at the assertion
+  // of ring_rst_n can look like an update to the engine, which then copies
+  // the shadow, so the shadow must still hold the configuration in force.
+  always_ff @(posedge ring_clk) begin
+    if (ring_update) begin
+      shadow <= shift;
+    end else if (!released) begin
+      shadow <= DEFAULTS;
     end
   end
 
