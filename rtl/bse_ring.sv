@@ -40,11 +40,14 @@ module bse_ring (
   // The shadow has no asynchronous reset. Clearing the toggle at the assertion
   // of ring_rst_n can look like an update to the engine, which then copies
   // the shadow, so the shadow must still hold the configuration in force.
+  // It holds still on every edge while ring_rst_n is low.
   always_ff @(posedge ring_clk) begin
-    if (ring_update) begin
-      shadow <= shift;
-    end else if (!released) begin
-      shadow <= DEFAULTS;
+    if (ring_rst_n) begin
+      if (ring_update) begin
+        shadow <= shift;
+      end else if (!released) begin
+        shadow <= DEFAULTS;
+      end
     end
   end
 
