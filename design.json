@@ -61,7 +61,8 @@
       "+test=ties",
       "+test=saturation",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=19"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,7 +7,7 @@ module altair_bse_tb;
   localparam int ACC_MAX = (1 << 24) - 1;
   localparam int COUNT_MAX = 255;
   localparam logic [17:0] RING_DEFAULT = {10'd1, 8'd255};
-  localparam int TAKE_SETTLE = 24;          // clk cycles a taken configuration may need
+  localparam int TAKE_SETTLE = 11;          // a taken configuration is in force after 10 clk cycles
   localparam int CLEAR_MIN = 512;
   localparam int CLEAR_MAX = 600;
   localparam int DUMP_SLACK = 32;
@@ -98,12 +98,15 @@ module altair_bse_tb;
   int rx_dumps = 0;
   bit first_offer_noted = 1'b0;
   longint next_accept_min = 0;
+  longint dump_cell_cycle = 0;
   longint offer_cycle = 0;
+  longint applied_wait = 0;                 // offer to acceptance of the last corr_som that applied
 
   // Throughput between the first correlations of consecutive milliseconds.
   bit pair_open = 1'b0;
   longint pair_cycle = 0;
   longint pair_dumps = 0;
+  int pair_run = 0;                         // pairs since the last clear or dump
   longint interval_max = 0;
   longint interval_min = 0;
   int interval_count = 0;
@@ -160,6 +163,7 @@ module altair_bse_tb;
   int sb_cells = 256;
   int sb_windows = 1;
   bit sb_pending = 1'b0;
+  logic [17:0] last_taken = RING_DEFAULT;
   int sb_pending_cells;
   int sb_pending_windows;
   int sb_ms = -1;
@@ -202,6 +206,7 @@ module altair_bse_tb;
   endfunction
 
   function automatic void sb_reset(logic [17:0] ring_value);
+    last_taken = ring_value;
     count_before = 0;
     count_missing = 0;
     count_extra = 0;
@@ -215,9 +220,13 @@ module altair_bse_tb;
     sb_apply(int'(ring_value[7:0]) + 1, int'(ring_value[17:8]));
   endfunction
 
+  // A value equal to the last one taken changes nothing.
   function automatic void sb_take(logic [17:0] ring_value);
     int cells = int'(ring_value[7:0]) + 1;
     int windows = int'(ring_value[17:8]);
+    if (ring_value === last_taken)
+      return;
+    last_taken = ring_value;
     if (sb_ms < 0) begin
       sb_apply(cells, windows);
     end else begin
@@ -355,7 +364,6 @@ module altair_bse_tb;
       if (trace != 0 && ring_first == 1'b0)
         $display("TRACE %0d ring reset asserted", cycle);
       ring_model = '0;
-      shadow_model = RING_DEFAULT;
       ring_first = 1'b1;
     end else begin
       tell = 1'b0;
@@ -363,6 +371,8 @@ module altair_bse_tb;
         shadow_model = ring_model;
         tell = 1'b1;
         ring_updates++;
+      end else if (ring_first) begin
+        shadow_model = RING_DEFAULT;
       end
       if (ring_shift)
         ring_model = {ring_in, ring_model[17:1]};
@@ -493,16 +503,24 @@ module altair_bse_tb;
         end
       end
 
+      // corr_ready stays low from the last cell of a dump's millisecond until its scan has ended
+      if (cycle > dump_cell_cycle && cycle <= next_accept_min && corr_ready === 1'b1)
+        fail($sformatf("corr_ready high %0d cycles after the last cell of a dump, before its %0d-cycle scan can end",
+                       cycle - dump_cell_cycle, sb_cells));
+
       // correlation transfers
       if (corr_valid === 1'b1 && corr_ready === 1'b1) begin
         som = corr_som;
         accepted_total++;
         if (cycle <= next_accept_min)
-          fail($sformatf("correlation accepted %0d cycles into a scan", cycle - next_accept_min));
+          fail($sformatf("correlation accepted %0d cycles after the last cell of a dump, before its scan can end",
+                         cycle - dump_cell_cycle));
         if (som && take_due_q.size() != 0)
           fail("test timing: corr_som accepted while a configuration may still be taken");
         dumps_before = dumps_made;
         applied = sb_accept(som, corr_i, corr_q);
+        if (applied)
+          applied_wait = cycle - offer_cycle;
         if (applied && cycle - offer_cycle < CLEAR_MIN)
           fail($sformatf("corr_som that brings a new configuration accepted %0d cycles after it was offered; it must wait for the drain and clear",
                          cycle - offer_cycle));
@@ -512,11 +530,13 @@ module altair_bse_tb;
                    count_missing, count_extra);
         if (dumps_made != dumps_before && !sb_zero_filled) begin
           next_accept_min = cycle + sb_cells;
+          dump_cell_cycle = cycle;
           if (rx_dumps == dumps_before && rx_index == 0 && got_q.size() == 0)
             first_word_deadline[dumps_before] = cycle + sb_cells + DUMP_SLACK;
         end
         if (som) begin
           if (pair_open && !applied && pair_dumps == sb_dumps_before_cell) begin
+            pair_run++;
             interval_count++;
             if (interval_count == 1 || cycle - pair_cycle > interval_max)
               interval_max = cycle - pair_cycle;
@@ -524,6 +544,11 @@ module altair_bse_tb;
               interval_min = cycle - pair_cycle;
             if (rate_limit != 0 && cycle - pair_cycle > rate_limit)
               fail($sformatf("%0d cycles between milliseconds, limit %0d", cycle - pair_cycle, rate_limit));
+            else if (rate_limit != 0 && pair_run >= 2 && cycle - pair_cycle != rate_limit)
+              fail($sformatf("%0d cycles between milliseconds in steady state, %0d expected", cycle - pair_cycle,
+                             rate_limit));
+          end else begin
+            pair_run = 0;
           end
           pair_open = 1'b1;
           pair_cycle = cycle;
@@ -533,6 +558,17 @@ module altair_bse_tb;
       match_words();
     end
   end
+
+  // The port outputs come straight from flip-flops, so they move only at a rising edge of their
+  // clock or at a reset.
+  always @(corr_ready or res_valid or res_last or res_data)
+    if (checks_on && clk === 1'b0 && rst_n === 1'b1)
+      fail($sformatf("corr_ready, res_valid, res_last or res_data moved while clk was low (%b %b %b %016h)",
+                     corr_ready, res_valid, res_last, res_data));
+
+  always @(ring_out)
+    if (checks_on && ring_clk === 1'b0 && ring_rst_n === 1'b1)
+      fail("ring_out moved while ring_clk was low");
 
   // DRIVERS
   typedef struct packed {
@@ -944,7 +980,24 @@ module altair_bse_tb;
     wait (dumps_made == 2);
     traffic_stop();
     wait_results(50000);
-    expect_dumps(7);
+
+    // rst_n while a taken configuration waits for its corr_som; a corr_som offered in the reset
+    // is taken once the memories are clear, with no second clear
+    for (int m = 0; m < 3; m++)
+      send_ms(12, 0, m);
+    wait_sent();
+    load_config(6, 1);
+    wait_cycles(TAKE_SETTLE);
+    reset_assert();
+    send(1'b1, 5, -5);
+    wait_cycles(20);
+    reset_release(1'b1);
+    for (int c = 1; c < 6; c++)
+      send(1'b0, c, c);
+    for (int m = 1; m < 41; m++)
+      send_ms(6, 0, m);
+    wait_results(50000);
+    expect_dumps(8);
     $display("reset_compute: %0d dumps, %0d ring updates", winner_log.size(), ring_updates);
   endtask
 
@@ -991,12 +1044,18 @@ module altair_bse_tb;
     ring_busy = 1'b0;
     wait (sb_cells == 4 && dumps_made == 4);
 
-    // odd toggle count now
-    ring_reset_assert();
-    host_cells = 256;
+    // odd toggle count now; the engine keeps its configuration through a long ring reset and a dump,
+    // with ring_clk edges both before and after the engine sees the cleared toggle
+    @(posedge ring_clk);
+    #45;
+    ring_rst_n = 1'b0;
+    wait (dumps_made == 5);
     repeat (2) @(posedge ring_clk);
+    if (sb_cells != 4)
+      fail("bench: the configuration changed during the ring reset");
+    host_cells = 256;
     ring_reset_release();
-    wait (sb_cells == 256 && dumps_made == 5);
+    wait (sb_cells == 256 && dumps_made == 6);
 
     // a shift on the first edge after the release
     traffic_stop();
@@ -1012,7 +1071,7 @@ module altair_bse_tb;
     ring_pulse_update();
     host_cells = 13;
     traffic_on = 1'b1;
-    wait (sb_cells == 13 && dumps_made == 6);
+    wait (sb_cells == 13 && dumps_made == 7);
     ring_shift_in(18'h2aaaa);
 
     // an update on the first edge after the release copies the cleared register
@@ -1022,10 +1081,10 @@ module altair_bse_tb;
     ring_reset_release(1'b0, 1'b0, 1'b1);
     host_cells = 1;
     traffic_on = 1'b1;
-    wait (sb_cells == 1 && dumps_made == 8);
+    wait (sb_cells == 1 && dumps_made == 9);
     traffic_stop();
     wait_results(50000);
-    expect_dumps(8);
+    expect_dumps(9);
     $display("reset_ring: %0d dumps", winner_log.size());
   endtask
 
@@ -1048,6 +1107,18 @@ module altair_bse_tb;
       target = dumps_made + counts[n];
       traffic_on = 1'b1;
       wait (sb_cells == sizes[n] && dumps_made >= target);
+    end
+
+    // full rate on a grid for each bit of N - 1 alone, a few milliseconds each
+    for (int k = 0; k < 8; k++) begin
+      traffic_stop();
+      load_config((1 << k) + 1, 1);
+      rate_limit = 4 * ((1 << k) + 1);
+      host_cells = (1 << k) + 1;
+      traffic_pattern = 1;
+      traffic_gap = 0;
+      traffic_on = 1'b1;
+      wait (sb_cells == (1 << k) + 1 && sb_ms >= 5);
     end
     traffic_stop();
     wait_results(50000);
@@ -1191,13 +1262,14 @@ module altair_bse_tb;
     wait_cycles(300);
     res_mode = 0;
 
-    // the same values again restart the integration
+    // the same values again change nothing: the dump after millisecond 59 still comes
     wait (sb_ms == 45);
     base = dumps_made;
     load_config(10, 1);
-    wait (sb_ms == 3);
-    if (dumps_made != base)
-      fail("bench: restart did not come into force");
+    wait (sb_ms == 61);
+    if (dumps_made != base + 1)
+      fail("bench: the period did not go on after the same values were written again");
+    base = dumps_made - 1;
 
     // zero dump length is taken as one
     host_cells = 8;
@@ -1205,7 +1277,47 @@ module altair_bse_tb;
     wait (sb_cells == 8 && dumps_made == base + 2);
     traffic_stop();
     wait_results(50000);
-    expect_dumps(7);
+
+    // an update taken during the clear that another update started applies at once, with no
+    // second clear
+    for (int m = 0; m < 3; m++)
+      send_ms(8, 0, m);
+    wait_sent();
+    load_config(5, 1);
+    ring_shift_in(ring_value(3, 1));
+    wait_cycles(TAKE_SETTLE);
+    send(1'b1, 9, -9);
+    wait_cycles(100);
+    ring_pulse_update(1'b0);
+    for (int c = 1; c < 3; c++)
+      send(1'b0, c, -c);
+    wait_sent();
+    if (sb_cells != 3)
+      fail("bench: the second update is not in force");
+    if (applied_wait > CLEAR_MAX)
+      fail($sformatf("corr_som taken %0d cycles after its offer; an update during the clear must not start a second clear",
+                     applied_wait));
+    for (int m = 1; m < 41; m++)
+      send_ms(3, 0, m);
+    wait_results(50000);
+
+    // a new dump length taken during the millisecond that would close a window of the old one
+    // changes nothing before its corr_som: no dump after millisecond 39 with D = 2
+    load_config(4, 2);
+    wait_cycles(TAKE_SETTLE);
+    for (int m = 0; m < 39; m++)
+      send_ms(4, 0, m);
+    send(1'b1, 4, 4);
+    send(1'b0, -4, 4);
+    wait_sent();
+    load_config(4, 1);
+    wait_cycles(TAKE_SETTLE);
+    send(1'b0, 3, 3);
+    send(1'b0, -3, 3);
+    for (int m = 0; m < 41; m++)
+      send_ms(4, 0, m);
+    wait_results(50000);
+    expect_dumps(9);
     $display("config: %0d dumps", winner_log.size());
   endtask
 
@@ -1220,8 +1332,8 @@ module altair_bse_tb;
     expect_offset_word(0, 19, 64'h0);
     expect_offset_word(0, 0, offset_word((19 * 31) * (19 * 31) / 16, 3, (19 * 31) * (19 * 31) / 16));
 
-    // the same after a clear for a new configuration
-    load_config(4, 1);
+    // the same after a clear for a new configuration, whose zero dump length is taken as one
+    load_config(4, 0);
     for (int m = 0; m < 40; m++)
       for (int c = 0; c < 4; c++)
         send(c == 0, (c == 3 && m < 20) ? 31 : 0, 0);
@@ -1324,8 +1436,9 @@ module altair_bse_tb;
           reset_release();
         end
         4: begin
+          // short, or long enough to span milliseconds of the old configuration
           ring_reset_assert();
-          repeat (rnd_range(1, 4)) @(posedge ring_clk);
+          repeat ((rnd() % 2 == 0) ? rnd_range(1, 4) : rnd_range(100, 400)) @(posedge ring_clk);
           host_cells = 256;
           ring_reset_release();
           wait_cycles(3000);
@@ -1384,8 +1497,15 @@ module altair_bse_tb;
       "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (corr_ready !== 1'b1)
+    // A configuration that waits for its corr_som lets corr_ready rise only for an offered
+    // correlation without corr_som, so one is sent to see that it is still taken.
+    if (sb_pending) begin
+      send(1'b0, 1, -1);
+      wait_sent();
+      wait_cycles(16);
+    end else if (corr_ready !== 1'b1) begin
       fail("corr_ready low at the end of the run with nothing outstanding");
+    end
     finish_run();
   end
 
