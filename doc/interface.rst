@@ -157,8 +157,12 @@ Throughput
 For a grid of two or more cells the engine takes one correlation every four
 cycles of ``clk`` when they are offered back to back. On a 256-cell grid the
 first accepted correlations of two consecutive milliseconds with no dump
-between them lie exactly 1024 cycles apart, which is 4.0 cycles per cell. The
-specification allows at most 4.0.
+between them lie at most 1024 cycles apart, which is 4.0 cycles per cell. The
+specification allows at most 4.0. In steady state, when the millisecond before
+also followed one of the same period, they lie exactly 1024 cycles apart. The
+first pair after a memory clear or a dump may be up to two cycles shorter,
+since the first correlation of a millisecond is not tied to the four-cycle
+rhythm of the one before.
 
 A grid of one cell is slower, because a cell's rows are written in the four
 cycles after they are read. The engine inserts one empty group of four cycles
