@@ -7,6 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/sim.mk
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan

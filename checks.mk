@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/altair_bse.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci function early signoff signoff-run own-checks doc-picture
+.PHONY: ci function early signoff signoff-run own-checks check-overflow doc-picture
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -21,7 +21,11 @@ signoff-run: $(GDS) $(VIEWS)/altair_bse.lef
 	signoff run $(SIGNOFF_CONFIG) -j 12
 
 own-checks: $(GDS)
-	scripts/ci_steps.sh check-layout clock-report ir xcheck scan-shift
+	scripts/ci_steps.sh check-layout check-overflow clock-report ir xcheck scan-shift
+
+# No overflow at any global route: the first one and each incremental one after repair.
+check-overflow: $(ROUTE_ODB)
+	python3 scripts/check_overflow.py $(BUILD)/logs/ihp-sg13g2/altair_bse/base/5_1_grt.log
 
 signoff:
 	scripts/ci_steps.sh signoff-run own-checks

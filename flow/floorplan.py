@@ -33,6 +33,11 @@ TREE_AND_REPAIR = 1.25             # tie buffers at unused SRAM pins, repair, th
 HOLD_PINS_PER_MACRO = 73           # short SRAM inputs that each get about one delay cell
 HOLD_CELL = "sg13g2_dlygate4sd3_1"
 
+# GLOBAL ROUTING GRID
+GCELL = 7.2                        # the global router's cell, 15 Metal2 pitches from the die origin
+PIN_EDGE_SLACK = 1.5               # a pin edge may lie this far past a cell line, on the macro's side
+MOUTH = GCELL                      # cell-free strip where a corridor opens onto the hub's fences
+
 # Macro i of the plan: slice i // 2, the lower (mirrored) one of a pair is even.
 COLUMN_OF_SLICE = {0: 0, 1: 0, 2: 1, 3: 1}
 ROW_OF_SLICE = {0: 0, 1: 1, 2: 0, 3: 1}
@@ -161,12 +166,24 @@ def plan(netlist, lefs):
     array_east = column_x[1] + macro_width
 
     # Pairs, bottom up: lower macro mirrored, channel, upper macro, then the backs' gap.
+    # Each pin edge is moved up onto a line of the global-routing grid, or left where it lies just past
+    # one on the macro's side, so that the grid cell that holds the pin wires lies wholly in the channel.
+    # A cell cut in half by a pin edge kept a third of its tracks and overflowed (run r09).
     pair_y = []
+    upper_y = []
     y = core[1]
     for row in (0, 1):
-        pair_y.append(y)
-        y += 2 * macro_height + row_channel[row]
-        y = snap_up(y - core[1], ROW_HEIGHT) + core[1]
+        top_of_lower = y + macro_height
+        past_line = top_of_lower - math.floor(top_of_lower / GCELL + 1e-9) * GCELL
+        if past_line > PIN_EDGE_SLACK:
+            y += GCELL - past_line
+        pair_y.append(round(y, 3))
+        upper = snap_up(y + macro_height + row_channel[row] - core[1], ROW_HEIGHT) + core[1]
+        short_of_line = math.ceil(upper / GCELL - 1e-9) * GCELL - upper
+        if short_of_line > PIN_EDGE_SLACK:
+            upper += short_of_line
+        upper_y.append(round(upper, 3))
+        y = upper + macro_height
         if row == 0:
             y += BACK_GAP
     array_top = round(y, 3)
@@ -178,7 +195,7 @@ def plan(netlist, lefs):
     for index in range(4):
         x = column_x[COLUMN_OF_SLICE[index]]
         bottom = pair_y[ROW_OF_SLICE[index]]
-        upper = snap_up(bottom + macro_height + row_channel[ROW_OF_SLICE[index]] - core[1], ROW_HEIGHT) + core[1]
+        upper = upper_y[ROW_OF_SLICE[index]]
         slots[f"{index} low"] = [x, round(bottom, 3), "MX"]
         slots[f"{index} high"] = [x, round(upper, 3), "R0"]
         channels[index] = [x, round(bottom + macro_height, 3), round(x + macro_width, 3), round(upper, 3)]
@@ -193,13 +210,15 @@ def plan(netlist, lefs):
     # Corridors: the hub and the west strip between the two rows of channels, flanked by macros on
     # both sides. They carry every wire from one row of slices to the other and hold no cells.
     between = [round(slots["0 high"][1], 3), round(slots["1 low"][1] + macro_height, 3)]
-    corridors = [[hub_box[0], between[0], hub_box[2], between[1]],
+    corridors = [[hub_box[0], round(between[0] - MOUTH, 3), hub_box[2], round(between[1] + MOUTH, 3)],
                  [core[0], between[0], west, between[1]]]
 
     # The result stage takes the hub below the corridor, next to the res_ pins, and the energy stage
     # the hub above it. Spread over both rows, their own wires filled the corridor.
-    result_box = [hub_box[0], hub_box[1], hub_box[2], between[0]]
-    energy_box = [hub_box[0], between[1], hub_box[2], hub_box[3]]
+    # Both fences stop a grid cell short of the corridor, where the corridor's wires turn into the
+    # channels: result cells at the corridor's mouth left one track of overflow there (run r09).
+    result_box = [hub_box[0], hub_box[1], hub_box[2], round(between[0] - MOUTH, 3)]
+    energy_box = [hub_box[0], round(between[1] + MOUTH, 3), hub_box[2], hub_box[3]]
     inset = INPUT_INSET * (channels[0][3] - channels[0][1])
     input_box = [core[0], round(channels[0][1] + inset, 3), snap(channels[0][0] + INPUT_WIDTH, SITE_WIDTH),
                  round(channels[0][3] - inset, 3)]
