@@ -4,4 +4,4 @@ r02,9b94999,placement,0.697,0.000,-0.538,,,395345,18397,r02_first_placement.rst
 r03,6782aa7,placement,0.484,0.000,-0.543,,,394487,18332,r03_placement_after_rtl_fixes.rst
 r07,06cf620,gds,0.832,0.000,0.034,0,0,412972,19596,r07_first_gds.rst
 r08,06cf620,signoff,0.832,0.000,0.034,0,0,412972,19588,r08_first_signoff.rst
-r09,4f02d57,route,,,,0,0,,,r09_overflow_after_rtl_change.rst
+r09,95f8722,route,,,,0,0,,,r09_overflow_after_rtl_change.rst
