@@ -32,14 +32,15 @@ Ordinary operation
      - medium
      - Only 20 lanes fit this floorplan. The first synthesis decides, and 20 is kept unless the
        count is far above 30,000.
-     - run ``runs/r01_trial_synthesis.rst``: 18,803 cells with 20 lanes
+     - run r01: 18,803 cells with 20 lanes
    * - O3
      - SRAM inputs need about 1.05 ns (slow) and 0.41 ns (fast) of hold against 0.12 to 0.3 ns of
        clock-to-output from registers that reload on the write edge.
      - medium
      - The macros are clocked slightly early, and about one delay cell is budgeted for each of the
        584 data and address pins, in the channel area.
-     - fast-corner hold after the clock tree (routed run); channel area from the placement run
+     - runs r07 and r08: SRAMs clocked 0.4 ns early, 338 delay cells at the SRAM pins, hold at
+       the fast corner +0.034 ns at sign-off
    * - O4
      - If the millisecond count starts at 0 and only short windows are discarded, offset 19's first
        window counts and it wins the first dump.
@@ -99,7 +100,8 @@ Limits, errors and mode changes
      - A clamp on the 32-bit sum would be unreachable, since 256 x (2^24 - 1) is below 2^32.
      - low
      - The sum has no clamp, and the plan states the bound.
-     - ``saturation_grid`` (every accumulator saturated, largest sum)
+     - ``saturation_grid`` (every accumulator saturated, largest sum), an on-demand run of about
+       42 s that is not among the sign-off runs; those reach sums of about 2^25
 
 Budgets
 -------
@@ -119,7 +121,7 @@ Budgets
      - medium
      - Each channel's height comes from its slice's synthesized area at no more than 55% local
        density after the tree and repair.
-     - placement density map and global-route overflow per channel (placement run record)
+     - runs r02 (channel density 44 to 47%), r06 and r09 (global-route overflow 0)
    * - B2
      - At 0.37 mm2 of cells, a west hub plus two columns reaches past 0.8 of the width, where the
        keep-out caps the channels.
@@ -133,7 +135,8 @@ Budgets
      - low
      - Its high 8 bits are bits 63:56 of macro ``2p+1``, across the channel from bits 63:48 of
        macro ``2p``.
-     - placed timing of the E7 add and the peak loop (placement run record)
+     - run r02 (neither path among the worst 400 endpoints) and r08 (the E7 add into ``A_DIN``
+       is the worst setup path at +0.83 ns)
 
 Checked and found sound: the four-slot schedule at 1, 2 and 256 cells, the 7-cycle bound, the
 widths (see the plan), the SRAM read margin, the port budgets, pin counts per edge, scan shift at
