@@ -217,9 +217,9 @@ Floorplan
 
 We count utilization as the synthesized standard-cell area plus the macro area, over the core less
 the keep-out, and start at 46%. ``flow/floorplan.py`` derives the outline from the synthesized
-netlist. With the figures of run r07 (311,159 um2 of cells and 1,200,819 um2 of macros) the core
-needs 1,511,978 / (0.46 x 0.95) = 3.46 mm2, which at 1.3:1 gives about 2121 by 1631 um. On the
-row and site grid the core is 2124.00 by 1629.18 um and the die 2144.16 by 1651.86 um. The
+netlist. With the figures of run r09 (313,668 um2 of cells and 1,200,819 um2 of macros) the core
+needs 1,514,487 / (0.46 x 0.95) = 3.47 mm2, which at 1.3:1 gives about 2123 by 1633 um. On the
+row and site grid the core is 2125.92 by 1629.18 um and the die 2146.08 by 1651.86 um. The
 sign-off tool's ``utilisation_pct`` counts the whole core, so it reads about 5% lower.
 
 The array is two columns of two facing pairs. In each pair the lower macro is mirrored (MX) so
@@ -227,23 +227,25 @@ that both pin edges face a shared horizontal channel, which holds that slice. A 
 is its slice's area over the macro's width at 55% local density after the tree and repair:
 
 =================================== ===============
-Slice area, synthesized             67,456 um2
+Slice area, synthesized             67,525 um2
 Scan flops                          +10,349 um2
 Hold cells at 146 SRAM input pins   +2,384 um2
-Tree, ties and repair (x 1.25)      100,236 um2
-At 55% over 784.48 um               232 um
+Tree, ties and repair (x 1.25)      100,361 um2
+At 55% over 784.48 um               233 um
 =================================== ===============
 
-The channels of slices 1 and 3 are 234.36 um high. Those of slices 0 and 2 are 264.60 um, since
-slice 0's channel also holds ``bse_input`` at its west end. Two columns of 784.48 um and a west
-margin of 25 um for vertical routes leave 111.2 um for the hub strip west of the keep-out, less
-than the 150 um first planned.
+The channels of slices 1 and 3 are about 236 um high and those of slices 0 and 2 about 272 um,
+since slice 0's channel also holds ``bse_input`` at its west end. Each SRAM's pin edge lies on a
+line of the 7.2 um global-routing grid, so that the grid cell holding its pin wires lies wholly in
+the channel (run r09). Two columns of 784.48 um and a west margin of 25 um for vertical routes leave
+112.64 um for the hub strip west of the keep-out, less than the 150 um first planned.
 
 Every wire between the two rows of slices crosses the band where the backs of the lower and upper
 pairs meet, and the macros leave it only the hub and the west margin. Those two stretches are
 routing corridors with no rows. ``bse_result`` is fenced into the hub below the corridor, beside
 the ``res_`` pins, and ``bse_energy`` into the hub above it. ``bse_sequencer`` is free to settle
-near the channels it drives. Each slice is synthesized as a whole, so that its share of the result
+near the channels it drives. The corridor in the hub reaches one grid cell past the macros at
+both ends, so that no cell sits where its wires turn into the channels. Each slice is synthesized as a whole, so that its share of the result
 select stays in its channel and only its 66 result wires reach the hub (run r06).
 
 ::
@@ -280,10 +282,28 @@ Size
 
 The dump lane count ``LANES`` sets most of the area. It is 20, the largest accepted value and the
 only one that divides into four identical slices. The trial synthesis (run r01) gave 18,803 cells,
-and the synthesis of run r07, with each slice kept whole, 19,596, against the specification's
+and the synthesis of run r09, with each slice kept whole, 19,782, against the specification's
 estimate of about 30,000. We neither pad nor cut the function to reach the estimate, so the planned
-size of the block is the synthesized count, about 19,600 cells before scan, the clock tree and hold
+size of the block is the synthesized count, about 19,800 cells before scan, the clock tree and hold
 repair, and about 23,300 placed cells after them.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8c5d66c``, after the first whole sign-off run (r08) and the ring
+fix that it called for. The outline is fixed from then on and does not grow:
+
+============== ============================ ============================
+Outline        Width                        Height
+============== ============================ ============================
+die            2146.08 um                   1651.86 um
+core           2125.92 um                   1629.18 um
+============== ============================ ============================
+
+The core starts 10.08 um from the west and east die edges and 11.34 um from the south and north
+edges. ``flow/floorplan.py`` holds the core size as frozen, and the starting utilization on it is
+45.96% by our definition. A later RTL change needs a reason from a report, a review or a failing
+test.
 
 Power grid
 ----------

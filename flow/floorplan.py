@@ -15,6 +15,7 @@ TARGET_UTILIZATION = 0.46          # (cells + macros) / (core - keep-out)
 ASPECT = 1.3                       # die width over height
 DIE_MARGIN_X = 10.08               # core to die edge, room for pins and the ends of the grid
 DIE_MARGIN_Y = 11.34               # three rows, since the core starts on the row grid
+FROZEN_CORE = (2125.92, 1629.18)   # core width and height in um, fixed at RTL freeze (run r09)
 KEEPOUT_WIDTH = 0.2                # of the die width, at the east edge
 KEEPOUT_HEIGHT = 0.25              # of the die height, at the north edge
 
@@ -132,9 +133,13 @@ def plan(netlist, lefs):
         sys.exit(f"floorplan: expected 8 instances of {SRAM}, found {len(cells['sram'])}")
 
     # Outline
-    die_height = solve_outline(cells["total"] + cells["macros"])
-    core_width = snap_up(ASPECT * die_height - 2 * DIE_MARGIN_X, SITE_WIDTH)
-    core_height = snap_up(die_height - 2 * DIE_MARGIN_Y, ROW_HEIGHT)
+    # Derived from the synthesized area until RTL freeze; from then on the outline stays as frozen.
+    if FROZEN_CORE:
+        core_width, core_height = FROZEN_CORE
+    else:
+        die_height = solve_outline(cells["total"] + cells["macros"])
+        core_width = snap_up(ASPECT * die_height - 2 * DIE_MARGIN_X, SITE_WIDTH)
+        core_height = snap_up(die_height - 2 * DIE_MARGIN_Y, ROW_HEIGHT)
     die = [0.0, 0.0, round(core_width + 2 * DIE_MARGIN_X, 3), round(core_height + 2 * DIE_MARGIN_Y, 3)]
     core = [DIE_MARGIN_X, DIE_MARGIN_Y, round(DIE_MARGIN_X + core_width, 3), round(DIE_MARGIN_Y + core_height, 3)]
     keepout = [snap((1 - KEEPOUT_WIDTH) * die[2], 0.005),
