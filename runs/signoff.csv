@@ -1,0 +1,15 @@
+name,figure,value
+altair_bse,bench_cycles_per_cell,4
+altair_bse,cell_area_um2,406627
+altair_bse,core_area_um2,3.46351e+06
+altair_bse,die_area_um2,3.54502e+06
+altair_bse,excepted_endpoints,82
+altair_bse,exceptions,11
+altair_bse,hold_slack_ns,0.059326
+altair_bse,max_delays_ns,8.333
+altair_bse,period_ns,8.333
+altair_bse,power_mw,76.6535
+altair_bse,setup_slack_ns,0.498516
+altair_bse,synth_cells,19774
+altair_bse,timed_endpoints,18064
+altair_bse,wire_length_um,1.56442e+06
