@@ -153,8 +153,7 @@ $(VIEWS)/altair_bse.lef: $(STAMPS)/views.hash
 	$(foreach corner,$(VIEW_CORNERS),RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$(corner) \
 		VIEW_SDC=$(VIEWS)/views.sdc VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
 		$(call layout_script,flow/views.tcl) > $(VIEWS)/$(corner).log 2>&1 &&) true
-	cp $(GDS) $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/altair_bse.sdc
+	$(foreach kind,gds def v spef sdc,cp $(RESULTS)/6_final.$(kind) $(VIEWS)/altair_bse.$(kind) &&) true
 	rm $(VIEWS)/views.sdc
 
 views: $(VIEWS)/altair_bse.lef

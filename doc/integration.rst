@@ -18,9 +18,10 @@ View                             Contents
 ``altair_bse_slow.lib``          timing model at 1.08 V, 125 C
 ``altair_bse_typ.lib``           timing model at 1.20 V, 25 C
 ``altair_bse_fast.lib``          timing model at 1.32 V, -40 C
+``altair_bse.def``               final layout, for the chip's own extraction
 ``altair_bse.v``                 final netlist with scan chains
-``altair_bse.spef``              parasitics of the final layout
-``altair_bse.sdc``               functional-mode constraints
+``altair_bse.spef``              parasitics of the final layout, nominal extraction
+``altair_bse.sdc``               functional-mode constraints as the flow last read them
 ================================ ==========================================================
 
 Each Liberty view is written in a session of its own, with only its corner loaded, from an SDC
@@ -30,8 +31,8 @@ models, so figures that rest on them are estimates of the memories' timing.
 Placement at the chip
 ---------------------
 
-- The block may be placed in R0 or MY. The pins assume that ``corr_`` faces the correlator bank
-  and ``res_`` faces the receiver processor.
+- The pins assume that ``corr_`` faces the correlator bank on the west and ``res_`` faces the
+  receiver processor on the south.
 - The northeast corner of the outline, one fifth of the width by one quarter of the height, is
   left empty on every layer for the chip's process and temperature monitor.
 - Signals use Metal1 to Metal5 only. The block's grid uses Metal5 and TopMetal1. TopMetal2 is free
