@@ -1,0 +1,69 @@
+Verification
+============
+
+The engine is verified against ``doc/interface.rst`` by a self-checking top-level testbench
+(``tb/altair_bse_tb.sv``) and the bit-exact reference model (``model/altair_bse_model.py``). The
+bench was written from the specification, not from the RTL. The sign-off command runs it on the RTL,
+on the synthesized and final netlists, for coverage and for mutants. Two benches of our own cover
+what it does not: a four-state reset check and a shift through every scan chain.
+
+Bench runs
+----------
+
+========================== ==========================================================================
+Run                        What it covers
+========================== ==========================================================================
+``workload``               256-cell grid back to back over four dumps, word for word against the
+                           model's vectors in ``tests/cases``, and the throughput figure
+``reset_compute``          ``rst_n`` alone in mid-traffic after odd and even numbers of ring updates,
+                           with a correlation offered in the first cycle after release
+``reset_ring``             ``ring_rst_n`` alone, both parities, held across a dump, and a shift and an
+                           update on the first ``ring_clk`` edge after release
+``grid``                   grids of 1, 2, 3 and 256 cells, a sweep of ``N`` at full rate, millisecond
+                           boundaries back to back, the first dump after a clear
+``framing``                early and late ``corr_som``, extra cells, data before the first flag, the
+                           event counters up to saturation
+``backpressure``           ``res_ready`` low for long random stretches
+``config``                 updates mid-integration, during a scan, during the result stream and during
+                           a clear
+``ties``                   equal peaks across offsets and across cells
+``saturation``             accumulators at and just below saturation (``D`` = 327 and 328)
+``random`` (3 seeds)       random traffic, framing faults, updates and both resets
+========================== ==========================================================================
+
+Every run ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The twelve runs take about
+5 s together in Verilator. All pass on the frozen RTL, and the workload gives 4.0 cycles per cell.
+
+Results
+-------
+
+- Coverage: 100% of lines (419) and of branches (151). One exclusion is listed in
+  ``signoff/altair_bse.toml``: the ``scan_mode`` arm of the reset bypass, which the bench holds low
+  and the scan shift simulation runs.
+- Mutants: 29 of 30 over all modules and 20 of 20 in control logic. The survivor,
+  ``u_config_sync.copied_after_reset`` stuck at 0, only drops the forced copy after ``rst_n`` when
+  the shadow holds raw zero, whose meaning (``N = 1``, ``D = 1``) equals the engine's reset values.
+  No port shows it, and the prover did not decide it in time.
+- ``make xcheck``: no control output is unknown after reset, with the ring released first and with
+  ``rst_n`` released first. It was seen to fail on a copy of the RTL without the reset of
+  ``res_last`` and on one whose memory clear skipped the accumulator rows.
+- ``make scan-shift``: each of the nine chains of the final netlist returns a 256-bit pattern after
+  exactly its length, found from the netlist. It was seen to fail on netlist copies with a cut link,
+  a scan enable tied low, a bypassed flop and a wrong length.
+
+Weaknesses
+----------
+
+- The largest noise sum, every accumulator of a 256-cell grid saturated, is only in the on-demand
+  run ``saturation_grid`` (about 6.7 million cycles, 42 s), which is not among the sign-off runs.
+  The listed runs reach sums of about 2^25, so a fault in sum bits 26 to 31 would pass them.
+- The release latency of ``rst_n`` is checked only against the window of 512 to 600 cycles, so a
+  one-stage reset synchronizer would pass.
+- The bench keeps ``corr_som`` out of the ten cycles after the ``ring_clk`` edge that tells the
+  engine of an update, so a ``corr_som`` on the very cycle of a copy is not exercised.
+- Random runs follow different paths in Verilator and in the four-state simulator, because the
+  clocks' phases round differently.
+- The four-state check uses one seed, and an ``if`` on an unknown condition takes its ``else``
+  branch in the simulator, so an unknown enable can hide.
+- Scan capture, a reset through the bypass with ``rst_n`` low, shift with cell delays and the SRAMs
+  are not simulated. Shift timing is sign-off's ``shift`` mode.
