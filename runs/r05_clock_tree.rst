@@ -25,3 +25,6 @@ On the routed design of r07 (extracted parasitics) the report reads:
    clk slow 1.764-1.856 ns (mean 1.818, skew 0.092), port registers within 0.048 of the mean,
    SRAMs 0.398 ns before the mean; fast 0.757-0.817 (skew 0.059, SRAMs 0.175 early)
    ring_clk slow 0.868 ns, skew 2 ps
+
+``scripts/clock_report.tcl`` was seen to fail on a bad input: given a DEF path that does not exist
+it printed ``clock_report: FAIL, ... is missing or empty`` and exited with 1.

@@ -83,7 +83,8 @@ The project's own checks then passed on the same layout (``make own-checks``, 6 
    XCHECK PASS
    SCAN SHIFT PASS
 
-The flow's own IR figure (0.38%) uses vectorless activity at the typical corner and reads higher
+The reader of ``make ir`` was seen to fail on two edited copies of its report, one without the
+VSS line and one with VDD at 3.330%. The flow's own IR figure (0.38%) uses vectorless activity at the typical corner and reads higher
 than sign-off's, which uses the workload's activity. Both are fed only at the 594 points where
 TopMetal2 straps every 151.2 um cross the TopMetal1 pins.
 
