@@ -90,3 +90,32 @@ Scan
 There are nine chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 are clocked by ``clk``
 and chain 8 by ``ring_clk``. ``scan_en`` selects shift, and ``scan_mode`` must be held high for the
 whole test.
+
+Timing and congestion
+---------------------
+
+The figures below come from the whole sign-off run r10 on extracted parasitics, with the SRAMs
+timed by the kit's SRAM Liberty models, so their share is an estimate.
+
+============================== ================= ================= =================
+Check                          slow, 1.08 V 125 C typ, 1.20 V 25 C  fast, 1.32 V -40 C
+============================== ================= ================= =================
+``func`` setup slack           +0.499 ns
+``func`` hold slack            +0.159 ns                            +0.059 ns
+``shift`` setup slack          +7.317 ns
+``shift`` hold slack                                                +0.059 ns
+============================== ================= ================= =================
+
+- The worst setup path is a dump lane's 32-bit sum, from a read register through the adder into
+  ``sum``. The SRAM read into its read register and the accumulator add into ``A_DIN`` follow
+  closely. The SRAM clock pins are planned about 0.37 ns ahead of the registers' mean arrival at
+  the slow corner, which gives the read path that margin.
+- Hold is tightest at the SRAMs' ``A_DIN`` and ``A_ADDR`` pins at the fast corner. 338 delay cells
+  sit at those pins, most within 10 um.
+- ``clk`` reaches its registers 1.58 to 1.67 ns after the port at the slow corner, with 87 ps of
+  skew, and the port registers lie within 47 ps of the mean. ``ring_clk`` reaches its 38
+  registers after 0.43 ns with 3 ps of skew.
+- Global routing uses 11% of the tracks overall, at most 15% on Metal3, with no overflow. The
+  tightest places are the mouths of the hub's corridor, where the wires between the two rows of
+  slices turn into the channels, and the SRAM pin edges. Nothing of the chip should be routed over
+  the block below TopMetal2.
