@@ -97,14 +97,14 @@ Timing and congestion
 The figures below come from the whole sign-off run r10 on extracted parasitics, with the SRAMs
 timed by the kit's SRAM Liberty models, so their share is an estimate.
 
-============================== ================= ================= =================
-Check                          slow, 1.08 V 125 C typ, 1.20 V 25 C  fast, 1.32 V -40 C
-============================== ================= ================= =================
-``func`` setup slack           +0.499 ns
-``func`` hold slack            +0.159 ns                            +0.059 ns
-``shift`` setup slack          +7.317 ns
-``shift`` hold slack                                                +0.059 ns
-============================== ================= ================= =================
+============================== ================== ================== ==================
+Check                          slow, 1.08 V 125 C typ, 1.20 V 25 C   fast, 1.32 V -40 C
+============================== ================== ================== ==================
+``func`` setup slack           +0.499 ns          +2.756 ns          +3.317 ns
+``func`` hold slack            +0.159 ns          +0.104 ns          +0.059 ns
+``shift`` setup slack          +7.317 ns          +7.707 ns          +7.936 ns
+``shift`` hold slack           +0.159 ns          +0.104 ns          +0.059 ns
+============================== ================== ================== ==================
 
 - The worst setup path is a dump lane's 32-bit sum, from a read register through the adder into
   ``sum``. The SRAM read into its read register and the accumulator add into ``A_DIN`` follow

@@ -142,12 +142,12 @@ Clocks and modes
 There are two clock domains. ``clk`` runs everything but the configuration ring. ``ring_clk`` runs
 the ring and is asynchronous to ``clk``.
 
-====== ========== =========== ========== ============
-Mode   ``scan_en`` ``scan_mode`` ``clk``  ``ring_clk``
-====== ========== =========== ========== ============
-func   0          0           8.333 ns   50 ns
-shift  1          1           50 ns      50 ns
-====== ========== =========== ========== ============
+====== =========== ============= ========== ============
+Mode   ``scan_en`` ``scan_mode`` ``clk``    ``ring_clk``
+====== =========== ============= ========== ============
+func   0           0             8.333 ns   50 ns
+shift  1           1             50 ns      50 ns
+====== =========== ============= ========== ============
 
 Setup uncertainty is 250 ps and hold uncertainty 50 ps on both clocks, with 5% derates, early and
 late, on cells and nets. The only data crossing is the configuration, from ``ring_clk`` to
