@@ -8,8 +8,8 @@ hard macro in IHP SG13G2 at 120 MHz with eight 512x64 SRAMs.
 
 ![Routed block](doc/layout.png)
 
-The sign-off command gave **SIGNOFF PASS** on the routed block of commit `b696056` (run r10), and
-the project's own checks passed on the same layout. The one project row left in `signoff/pending`
+The block is signed off. `make signoff` in a clean checkout of commit `120ac97` rebuilt it to GDS
+and gave **SIGNOFF PASS**, and the project's own checks passed on the same layout (run r11). The one project row left in `signoff/pending`
 notes that the locked planned size of 60,000 cells is twice the specification's estimate; nothing
 fails under it.
 
