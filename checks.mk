@@ -3,7 +3,11 @@
 SIGNOFF_CONFIG := signoff/altair_bse.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci function early signoff signoff-run own-checks check-overflow doc-picture
+.PHONY: ci model-check function early signoff signoff-run own-checks check-overflow doc-picture
+
+# Closed-form cases that the reference model must reproduce.
+model-check:
+	python3 model/altair_bse_model.py check
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -12,7 +16,7 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
 
 ci:
-	scripts/ci_steps.sh function synth floorplan place check-floorplan equivalence early
+	scripts/ci_steps.sh model-check function synth floorplan place check-floorplan equivalence early
 
 # FULL SIGN-OFF
 # Rebuilds the block to GDS and its views, runs the sign-off command, then the project's own checks

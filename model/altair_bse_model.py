@@ -327,6 +327,56 @@ def self_check():
     expect("missing", engine.missing, 2)
     expect("extra", engine.extra, 5)
 
+    # Counters stop at 255: 300 missing cells and 512 extra correlations.
+    engine = Engine(256, 1)
+    engine.accept(1, 0, 0)
+    engine.accept(1, 0, 0)
+    engine.accept(1, 0, 0)
+    for _ in range(256 + 512):
+        engine.accept(0, 0, 0)
+    expect("missing stops", engine.missing, COUNT_MAX)
+    expect("extra stops", engine.extra, COUNT_MAX)
+
+    # A short last millisecond before a dump. Cell 0 of the next period
+    # replaces the old total of offset 0, so the second dump holds one
+    # window of energy there, not two.
+    for short in (1, 2, 3):
+        engine = Engine(4, 1)
+        dumps = []
+        for millisecond in range(61):
+            cells = 4 - short if millisecond in (39, 59) else 4
+            for cell in range(cells):
+                dumps.extend(engine.accept(1 if cell == 0 else 0, 31 if cell == 0 else 0, 0))
+        expect("short by %d dumps" % short, len(dumps), 2)
+        expect("short by %d missing" % short, (dumps[1][20] >> 48) & 0xFF, short)
+        expect("short by %d offset 0" % short, dumps[1][0] & 0xFFFFFF, (20 * 31) ** 2 >> 4)
+
+    # The corr_som that applies a new configuration starts m = 0. Data bits
+    # change sign at m = 7, 27, 47, so the matching window closes at m = 26
+    # and offset 6 wins.
+    engine = Engine(3, 5)
+    for millisecond in range(13):
+        for cell in range(3):
+            engine.accept(1 if cell == 0 else 0, 5, 5)
+    engine.take_config(1, 1)
+    dumps = []
+    for millisecond in range(40):
+        dumps.extend(engine.accept(1, (20 * bit_sign(millisecond, 7)) & 0x3F, 0))
+    expect("alignment dumps", len(dumps), 1)
+    expect("alignment offset", (dumps[0][20] >> 32) & 0x1F, 6)
+    expect("alignment peak", dumps[0][20] & 0xFFFFFF, 400 ** 2 >> 4)
+
+    # A dump length of zero is taken as one.
+    engine = Engine(2, 0)
+    dumps_at = []
+    for millisecond in range(80):
+        for cell in range(2):
+            if engine.accept(1 if cell == 0 else 0, 1, 1):
+                dumps_at.append(millisecond)
+    expect("zero dump length", dumps_at, [39, 59, 79])
+    expect("ring word", ring_word(256, 1), 0x1FF)
+    expect("ring decode", decode_ring(ring_word(1, 1023)), (1, 1023))
+
     return results.count(True), results.count(False)
 
 
