@@ -101,6 +101,16 @@ module altair_bse_tb;
   longint dump_cell_cycle = 0;
   longint offer_cycle = 0;
   longint applied_wait = 0;                 // offer to acceptance of the last corr_som that applied
+  longint ready_rise_after = -1;            // rst_n release to the first corr_ready
+
+  // Acceptances, kept while log_accepts is set.
+  bit log_accepts = 1'b0;
+  longint accept_cycles [$];
+  longint accept_waits [$];
+  bit accept_soms [$];
+
+  realtime clk_rise_time = 0;
+  realtime clk_rise_prev = 0;
 
   // Throughput between the first correlations of consecutive milliseconds.
   bit pair_open = 1'b0;
@@ -444,6 +454,7 @@ module altair_bse_tb;
       if (waiting_ready) begin
         if (corr_ready === 1'b1) begin
           waiting_ready = 1'b0;
+          ready_rise_after = cycle - release_cycle;
           if (cycle - release_cycle < CLEAR_MIN)
             fail($sformatf("corr_ready rose %0d cycles after rst_n release, before the clear can end",
                            cycle - release_cycle));
@@ -512,6 +523,11 @@ module altair_bse_tb;
       if (corr_valid === 1'b1 && corr_ready === 1'b1) begin
         som = corr_som;
         accepted_total++;
+        if (log_accepts) begin
+          accept_cycles.push_back(cycle);
+          accept_waits.push_back(cycle - offer_cycle);
+          accept_soms.push_back(som);
+        end
         if (cycle <= next_accept_min)
           fail($sformatf("correlation accepted %0d cycles after the last cell of a dump, before its scan can end",
                          cycle - dump_cell_cycle));
@@ -557,6 +573,11 @@ module altair_bse_tb;
       end
       match_words();
     end
+  end
+
+  always @(posedge clk) begin
+    clk_rise_prev = clk_rise_time;
+    clk_rise_time = $realtime;
   end
 
   // The port outputs come straight from flip-flops, so they move only at a rising edge of their
@@ -1455,6 +1476,478 @@ module altair_bse_tb;
     $display("random: %0d dumps, %0d correlations, %0d words", winner_log.size(), accepted_total, words_total);
   endtask
 
+  // DIRECTED RUN HELPERS
+  task automatic wait_sent_within(int limit, string step);
+    int waited = 0;
+    while ((stim_q.size() != 0 || have_next || corr_valid) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: correlations still waiting after %0d cycles, the engine stalls", step, limit));
+      finish_run();
+    end
+  endtask
+
+  task automatic expect_dump_count(int count, string step);
+    if (winner_log.size() != count)
+      fail($sformatf("%s: %0d dumps received, %0d expected", step, winner_log.size(), count));
+  endtask
+
+  task automatic clear_accept_log();
+    accept_cycles.delete();
+    accept_waits.delete();
+    accept_soms.delete();
+  endtask
+
+  // Index in the acceptance log of the corr_som that starts a given millisecond, counted from the
+  // first logged corr_som.
+  function automatic int som_position(int ms);
+    int seen = 0;
+    for (int n = 0; n < accept_soms.size(); n++)
+      if (accept_soms[n]) begin
+        if (seen == ms)
+          return n;
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  // Data bit sign: +1 before the first flip, then -1 and +1 for 20 ms each.
+  function automatic int bit_sign(int ms, int first_flip);
+    if (ms < first_flip)
+      return 1;
+    return ((ms - first_flip) / 20) % 2 == 0 ? -1 : 1;
+  endfunction
+
+  // One millisecond of zero correlations with a constant I in one cell.
+  task automatic send_marked_ms(int cells, int marked_cell, int value);
+    for (int c = 0; c < cells; c++)
+      send(c == 0, c == marked_cell ? value : 0, 0);
+  endtask
+
+  // SHORT LAST MILLISECOND OF A DUMP
+  // Cell 0 carries I = 31 up to millisecond 20 * D, then I = +-20 with flips at 20 * D + 7 + 20j.
+  // All other cells are zero. The millisecond that ends the first period is cut short, and the
+  // corr_som after it is already offered when corr_ready comes back for the missing cell.
+  task automatic run_short_last_ms();
+    int shorts [4] = '{1, 2, 3, 1};
+    int lengths [4] = '{1, 1, 1, 2};
+    int base;
+    int windows;
+    int dump_ms;
+    int cells;
+    int value;
+    int position;
+    start_up(4, 1);
+    for (int n = 0; n < 4; n++) begin
+      windows = lengths[n];
+      dump_ms = 20 * (windows + 1) - 1;
+      if (n != 0) begin
+        reset_assert();
+        if (windows != lengths[n - 1])
+          load_config(4, windows);
+        wait_cycles(TAKE_SETTLE);
+        reset_release();
+        wait_ready();
+      end
+      base = winner_log.size();
+      clear_accept_log();
+      log_accepts = 1'b1;
+      for (int m = 0; m <= dump_ms + 20 * windows; m++) begin
+        cells = (m == dump_ms) ? 4 - shorts[n] : 4;
+        value = (m <= 20 * windows) ? 31 : 20 * bit_sign(m, 20 * windows + 7);
+        for (int c = 0; c < cells; c++)
+          send(c == 0, c == 0 ? value : 0, 0);
+      end
+      wait_results(5000);
+      log_accepts = 1'b0;
+      expect_dump_count(base + 2, $sformatf("short by %0d, D = %0d", shorts[n], windows));
+
+      // the corr_som after the short millisecond
+      position = som_position(dump_ms + 1);
+      if (position < 1) begin
+        fail("bench: corr_som after the short millisecond not in the log");
+      end else begin
+        $display("short_last_ms: short by %0d, D = %0d: corr_som of m = %0d accepted %0d cycles after the previous correlation, %0d cycles after its offer",
+                 shorts[n], windows, dump_ms + 1, accept_cycles[position] - accept_cycles[position - 1],
+                 accept_waits[position]);
+        if (accept_waits[position - 1] > 8)
+          fail("bench: the correlations before the short millisecond's end were not back to back");
+        if (accept_cycles[position] - accept_cycles[position - 1] > 8)
+          $display("short_last_ms: that corr_som waited at the port, outside the slot of the missing cell");
+      end
+
+      // Offset 0 is replaced at its first closing after the scan, never added to the old total.
+      // D = 1: old 620^2 >> 4 = 24025, new window 21..40 gives (6 - 14) * 20 = -160, 1600.
+      // D = 2: old 2 * 24025, new windows 41..60 and 61..80 give 1600 each.
+      // Offset 6 holds the data bits: 20 * 20 = 400, 10000 per window. An old total kept in
+      // offset 0 would give 25625 or 51250 and win.
+      if (windows == 1) begin
+        expect_offset_word(base, 0, offset_word(24025, 0, 24025));
+        expect_winner(base, 0, 0, 24025, 0, shorts[n], 0);
+        expect_offset_word(base + 1, 0, offset_word(1600, 0, 1600));
+        expect_offset_word(base + 1, 6, offset_word(10000, 0, 10000));
+        expect_winner(base + 1, 6, 0, 10000, 0, 0, 0);
+      end else begin
+        expect_offset_word(base, 0, offset_word(48050, 0, 48050));
+        expect_winner(base, 0, 0, 48050, 0, shorts[n], 0);
+        expect_offset_word(base + 1, 0, offset_word(3200, 0, 3200));
+        expect_offset_word(base + 1, 6, offset_word(20000, 0, 20000));
+        expect_winner(base + 1, 6, 0, 20000, 0, 0, 0);
+      end
+    end
+    $display("short_last_ms: %0d dumps", winner_log.size());
+  endtask
+
+  // RING UPDATE AROUND THE RST_N RELEASE
+  // Raises ring_update for the ring_clk edge two edges ahead and releases rst_n at that edge plus
+  // delta (positive: the update is taken in the reset).
+  task automatic update_around_release(real delta);
+    realtime next_rise;
+    @(negedge ring_clk);
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_busy = 1'b1;
+        ring_update = 1'b1;
+        @(negedge ring_clk);
+        ring_update = 1'b0;
+        ring_busy = 1'b0;
+      end
+      begin
+        #(75.0 + delta);
+        // A release in the same step as a clk edge is seen on different edges by the engine and
+        // by the monitor, so it is moved off the edge.
+        next_rise = clk_rise_time + (clk_rise_time - clk_rise_prev);
+        if ($realtime - clk_rise_time < 0.3 || next_rise - $realtime < 0.3)
+          #0.6;
+        rst_n = 1'b1;
+        sb_reset(shadow_model);
+      end
+    join
+  endtask
+
+  task automatic run_reset_update_phase();
+    int cells [3] = '{2, 1, 3};
+    int lengths [3] = '{1, 2, 1};
+    int peaks [3] = '{2500, 5000, 2500};
+    int target = 0;
+    int base;
+    int steps = 24;
+    int errors_before;
+    string failed = "";
+    real delta;
+    start_up(3, 1);
+    for (int step = 0; step <= steps; step++) begin
+      delta = 50.0 - step * 100.0 / steps;
+      for (int parity = 0; parity < 2; parity++) begin
+        errors_before = errors;
+        ring_shift_in(ring_value(cells[target], lengths[target]));
+        reset_assert();
+        wait_cycles(8);
+        update_around_release(delta);
+        wait_ready();
+        wait_cycles(TAKE_SETTLE);
+        if (last_taken !== ring_value(cells[target], lengths[target]))
+          fail("bench: the model does not hold the value just written");
+
+        // I = 10 in the last cell: every window 200, 2500
+        base = winner_log.size();
+        for (int m = 0; m < 20 * (lengths[target] + 1); m++)
+          send_marked_ms(cells[target], cells[target] - 1, 10);
+        wait_sent_within(4000, "traffic after the release");
+        wait_results(2000);
+        expect_dump_count(base + 1, $sformatf("update %0.2f ns before the release, %0d updates", delta,
+                                              ring_updates));
+        expect_winner(base, 0, cells[target] - 1, peaks[target], 0, 0, 0);
+        if (errors != errors_before)
+          failed = {failed, $sformatf(" %0.2f/%0d", delta, ring_updates % 2)};
+        target = (target + 1) % 3;
+      end
+    end
+    $display("reset_update_phase: %0d phases, %0d dumps, %0d ring updates", steps + 1, winner_log.size(),
+             ring_updates);
+    if (failed != "")
+      $display("reset_update_phase: failed at ns before the release / update count parity:%s", failed);
+  endtask
+
+  // ALIGNMENT OF A NEW CONFIGURATION
+  // I = +-a with flips at 7, 27, 47 counted from the corr_som that brings the configuration in. Only
+  // the window 7..26 matches a data bit, so offset 6 wins with (20a)^2 >> 4; offsets 5 and 7 get
+  // (18a)^2 >> 4.
+  task automatic run_config_alignment();
+    int base;
+    int position;
+    start_up(5, 1);
+
+    // (a) an update in mid-traffic, the millisecond in progress cut short
+    for (int m = 0; m < 10; m++)
+      send_ms(5, 0, m);
+    send(1'b1, 3, -3);
+    send(1'b0, -7, 2);
+    wait_sent();
+    load_config(2, 1);
+    base = winner_log.size();
+    clear_accept_log();
+    log_accepts = 1'b1;
+    for (int m = 0; m < 40; m++) begin
+      send(1'b1, 10 * bit_sign(m, 7), 0);
+      send(1'b0, 20 * bit_sign(m, 7), 0);
+    end
+    wait_results(5000);
+    log_accepts = 1'b0;
+    if (accept_soms.size() < 2 || !accept_soms[0]) begin
+      fail("bench: the applying corr_som is not the first logged acceptance");
+    end else begin
+      $display("config_alignment: after an update, corr_som waited %0d cycles, the next correlation came %0d cycles later",
+               accept_waits[0], accept_cycles[1] - accept_cycles[0]);
+      if (accept_waits[0] < CLEAR_MIN)
+        fail($sformatf("corr_som that applies the configuration taken after %0d cycles, before a %0d-row clear",
+                       accept_waits[0], CLEAR_MIN));
+      if (accept_cycles[1] - accept_cycles[0] > 16)
+        fail($sformatf("cell 1 of m = 0 taken %0d cycles after cell 0", accept_cycles[1] - accept_cycles[0]));
+    end
+    expect_dump_count(base + 1, "after an update");
+    expect_offset_word(base, 5, offset_word(2025 + 8100, 1, 8100));
+    expect_offset_word(base, 6, offset_word(2500 + 10000, 1, 10000));
+    expect_offset_word(base, 7, offset_word(2025 + 8100, 1, 8100));
+    expect_winner(base, 6, 1, 10000, 0, 0, 0);
+
+    // (b) after rst_n, the corr_som of m = 0 already offered in the reset
+    for (int m = 40; m < 45; m++) begin
+      send(1'b1, 10, 0);
+      send(1'b0, 20, 0);
+    end
+    wait_sent();
+    reset_assert();
+    load_config(1, 1);
+    wait_cycles(TAKE_SETTLE);
+    base = winner_log.size();
+    clear_accept_log();
+    log_accepts = 1'b1;
+    send(1'b1, 20 * bit_sign(0, 7), 0);
+    wait_cycles(4);
+    reset_release(1'b1);
+    for (int m = 1; m < 40; m++)
+      send(1'b1, 20 * bit_sign(m, 7), 0);
+    wait_results(5000);
+    log_accepts = 1'b0;
+    $display("config_alignment: after rst_n, corr_ready rose after %0d cycles", ready_rise_after);
+    if (ready_rise_after < CLEAR_MIN || ready_rise_after > CLEAR_MAX)
+      fail($sformatf("corr_ready rose %0d cycles after the rst_n release, %0d to %0d expected", ready_rise_after,
+                     CLEAR_MIN, CLEAR_MAX));
+    if (accept_soms.size() < 4 || !accept_soms[0]) begin
+      fail("bench: the corr_som offered in the reset is not the first logged acceptance");
+    end else begin
+      $display("config_alignment: after rst_n, corr_som taken %0d cycles after the release, then gaps of %0d %0d %0d",
+               accept_cycles[0] - release_cycle, accept_cycles[1] - accept_cycles[0],
+               accept_cycles[2] - accept_cycles[1], accept_cycles[3] - accept_cycles[2]);
+      if (accept_cycles[0] - release_cycle < CLEAR_MIN || accept_cycles[0] - release_cycle > CLEAR_MAX)
+        fail($sformatf("corr_som offered in the reset taken %0d cycles after the release",
+                       accept_cycles[0] - release_cycle));
+      for (int n = 1; n < 4; n++)
+        if (accept_cycles[n] - accept_cycles[n - 1] > 16)
+          fail($sformatf("m = %0d taken %0d cycles after m = %0d, a second clear", n,
+                         accept_cycles[n] - accept_cycles[n - 1], n - 1));
+    end
+    expect_dump_count(base + 1, "after rst_n");
+    expect_offset_word(base, 5, offset_word(8100, 0, 8100));
+    expect_offset_word(base, 6, offset_word(10000, 0, 10000));
+    expect_offset_word(base, 7, offset_word(8100, 0, 8100));
+    expect_winner(base, 6, 0, 10000, 0, 0, 0);
+    $display("config_alignment: %0d dumps", winner_log.size());
+  endtask
+
+  // RING CODING
+  // Shifts count bits in, bit 0 first, and returns what ring_out showed ahead of each shift edge,
+  // which is what a second ring behind this one takes.
+  task automatic ring_shift_bits(logic [35:0] bits, int count, output logic [35:0] seen);
+    seen = '0;
+    for (int b = 0; b < count; b++) begin
+      @(negedge ring_clk);
+      seen[b] = ring_out;
+      ring_shift = 1'b1;
+      ring_in = bits[b];
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+  endtask
+
+  // Milliseconds first to last of a marked grid, then a check of the dump count.
+  task automatic marked_until(int cells, int first, int last, int dumps, string step);
+    for (int m = first; m <= last; m++)
+      send_marked_ms(cells, cells - 1, 8);
+    wait_sent_within(20 * cells * (last - first + 1) + 2000, step);
+    wait_cycles(cells + 80);
+    expect_dump_count(dumps, step);
+  endtask
+
+  task automatic run_ring_coding();
+    logic [17:0] before_value = 18'h2_c35a;
+    logic [17:0] near_value = {10'd2, 8'd4};        // N = 5, D = 2, for this ring
+    logic [17:0] far_value = 18'h1_9e63;            // for a ring behind it
+    logic [35:0] seen;
+    int base;
+
+    // D = 0 is taken as 1: dumps after 39, 59 and 79, not after 19. I = 8 in cell 2, 1600 a window.
+    start_up(3, 0);
+    base = winner_log.size();
+    marked_until(3, 0, 38, base, "D = 0 up to m = 38");
+    marked_until(3, 39, 39, base + 1, "D = 0 at m = 39");
+    marked_until(3, 40, 58, base + 1, "D = 0 up to m = 58");
+    marked_until(3, 59, 59, base + 2, "D = 0 at m = 59");
+    marked_until(3, 60, 78, base + 2, "D = 0 up to m = 78");
+    marked_until(3, 79, 79, base + 3, "D = 0 at m = 79");
+    marked_until(3, 80, 84, base + 3, "D = 0 after m = 79");
+    wait_results(2000);
+    for (int d = 0; d < 3; d++)
+      expect_winner(base + d, 0, 2, 1600, 0, 0, 0);
+
+    // grid field 0 is one cell
+    load_config(1, 1);
+    base = winner_log.size();
+    marked_until(1, 0, 39, base + 1, "grid 0");
+    wait_results(2000);
+    expect_winner(base, 0, 0, 1600, 0, 0, 0);
+
+    // grid field 255 is 256 cells
+    load_config(256, 1);
+    base = winner_log.size();
+    marked_until(256, 0, 39, base + 1, "grid 255");
+    wait_results(2000);
+    expect_winner(base, 0, 255, 1600, 0, 0, 0);
+
+    // 18 places: the old contents leave bit 0 first, and a second ring behind gets the first 18
+    // bits sent
+    ring_shift_in(before_value);
+    ring_shift_bits({near_value, far_value}, 36, seen);
+    if (seen[17:0] !== before_value)
+      fail($sformatf("ring_out gave %05h while shifting, the register held %05h", seen[17:0], before_value));
+    if (seen[35:18] !== far_value)
+      fail($sformatf("a ring behind this one would hold %05h, %05h was sent for it", seen[35:18], far_value));
+    ring_pulse_update();
+    base = winner_log.size();
+    marked_until(5, 0, 39, base, "chained value up to m = 39");
+    marked_until(5, 40, 59, base + 1, "chained value at m = 59");
+    wait_results(2000);
+    expect_winner(base, 0, 4, 3200, 0, 0, 0);
+
+    // ring reset: zeros leave the register, the defaults come into force
+    ring_reset_assert();
+    repeat (2) @(posedge ring_clk);
+    ring_reset_release();
+    ring_shift_bits({18'h0, 18'h3_ffff}, 18, seen);
+    if (seen[17:0] !== 18'h0)
+      fail($sformatf("ring_out gave %05h after the ring reset, zeros expected", seen[17:0]));
+    base = winner_log.size();
+    marked_until(256, 0, 39, base + 1, "defaults");
+    wait_results(2000);
+    expect_winner(base, 0, 255, 1600, 0, 0, 0);
+    $display("ring_coding: %0d dumps", winner_log.size());
+  endtask
+
+  // EVENT COUNTERS
+  // All kept data are zero, and every dropped correlation is full scale, so every winner word is
+  // offset 0, cell 0, peak 0 unless a dropped correlation got in.
+  task automatic run_event_counts();
+    int base;
+    start_up(16, 1);
+
+    // saturation: 256 before the first flag, 20 * 15 missing, 512 extra
+    repeat (256)
+      send(1'b0, 31, -32);
+    for (int m = 0; m < 20; m++)
+      send(1'b1, 0, 0);
+    for (int m = 20; m < 40; m++) begin
+      send_marked_ms(16, 0, 0);
+      if (m == 20)
+        repeat (512)
+          send(1'b0, -32, 31);
+    end
+    wait_results(20000);
+    expect_dump_count(1, "saturation");
+    expect_winner(0, 0, 0, 0, 255, 255, 255);
+    for (int k = 0; k < OFFSETS; k++)
+      expect_offset_word(0, k, 64'h0);
+
+    // events while dump 1 waits on res_ready go to dump 2
+    res_mode = 3;
+    for (int m = 40; m < 60; m++) begin
+      if (m == 45)
+        send_marked_ms(12, 0, 0);
+      else if (m == 59)
+        send_marked_ms(15, 0, 0);
+      else
+        send_marked_ms(16, 0, 0);
+      if (m == 50)
+        repeat (2)
+          send(1'b0, 31, 31);
+    end
+    for (int m = 60; m < 70; m++) begin
+      if (m == 61)
+        send_marked_ms(13, 0, 0);
+      else if (m == 65)
+        send_marked_ms(15, 0, 0);
+      else
+        send_marked_ms(16, 0, 0);
+      if (m == 63)
+        repeat (5)
+          send(1'b0, -32, -32);
+    end
+    wait_sent_within(5000, "milliseconds while dump 1 waits");
+    wait_cycles(20);
+    if (winner_log.size() != 1 || res_valid !== 1'b1 || rx_index != 0)
+      fail($sformatf("bench: dump 1 is not waiting (%0d dumps, res_valid %b, word %0d)", winner_log.size(),
+                     res_valid, rx_index));
+    res_mode = 0;
+    for (int m = 70; m < 80; m++)
+      send_marked_ms(m == 79 ? 14 : 16, 0, 0);
+    send(1'b1, 0, 0);
+    wait_results(5000);
+    expect_dump_count(3, "events while a dump waits");
+    expect_winner(1, 0, 0, 0, 0, 4 + 1, 2);
+    expect_winner(2, 0, 0, 0, 0, 3 + 1 + 2, 5);
+
+    // a clear for a new configuration keeps them
+    for (int c = 1; c < 16; c++)
+      send(1'b0, 0, 0);
+    repeat (7)
+      send(1'b0, 31, -32);
+    send_marked_ms(14, 0, 0);
+    send_marked_ms(16, 0, 0);
+    wait_sent();
+    load_config(12, 1);
+    repeat (3)
+      send(1'b0, -32, 31);
+    for (int m = 0; m < 40; m++) begin
+      send_marked_ms(12, 0, 0);
+      if (m == 10)
+        send(1'b0, 31, 31);
+    end
+    wait_results(5000);
+    expect_dump_count(4, "clear for a new configuration");
+    expect_winner(3, 0, 0, 0, 0, 2, 7 + 3 + 1);
+
+    // rst_n clears them
+    send_marked_ms(7, 0, 0);
+    send_marked_ms(12, 0, 0);
+    repeat (4)
+      send(1'b0, 31, 31);
+    wait_sent();
+    reset_assert();
+    wait_cycles(10);
+    reset_release();
+    repeat (2)
+      send(1'b0, 31, -32);
+    for (int m = 0; m < 40; m++)
+      send_marked_ms(12, 0, 0);
+    wait_results(5000);
+    expect_dump_count(5, "after rst_n");
+    expect_winner(4, 0, 0, 0, 2, 0, 0);
+    $display("event_counts: %0d dumps", winner_log.size());
+  endtask
+
   // WATCHDOG
   longint watchdog_cycles = 400000;
 
@@ -1495,6 +1988,11 @@ module altair_bse_tb;
         run_saturation(1'b1);
       end
       "random": run_random();
+      "short_last_ms": run_short_last_ms();
+      "reset_update_phase": run_reset_update_phase();
+      "config_alignment": run_config_alignment();
+      "ring_coding": run_ring_coding();
+      "event_counts": run_event_counts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     // A configuration that waits for its corr_som lets corr_ready rise only for an offered
