@@ -24,7 +24,7 @@ Ordinary operation
        into field 8. With 2 cells this hits half the grid.
      - medium
      - Each cell carries its closing offset, discard bit and write-instead-of-add bit from
-       acceptance to E7.
+       its E0 to E7.
      - ``grid`` (2 and 256 cells across millisecond boundaries), ``workload``
    * - O2
      - ``LANES`` of 5 or 10 does not divide into four identical slices, and shared lanes would
@@ -137,6 +137,76 @@ Budgets
        macro ``2p``.
      - run r02 (neither path among the worst 400 endpoints) and r08 (the E7 add into ``A_DIN``
        is the worst setup path at +0.83 ns)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found five more cases, all on framing, the
+configuration and the result word. Each held for the plan as first written, which left the point
+open or described a scheme that fails. In every case the RTL already behaved as the specification
+now states, so the design was left alone. The fixes below are to the plan, the specification and
+the model, and each case has a directed bench run. ``runs/r12_review_cases.rst`` records the runs on
+the RTL and on faulty copies of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``N = 4``, ``D = 1``: only three cells of m = 39 arrive, then the ``corr_som`` of m = 40,
+       which is accepted at once. If its write-instead-of-add bit were fixed at acceptance, before
+       the scan sets offset 0's flag, cell 0 would add its first window to the old total and the
+       next dump would report two periods for it.
+     - high
+     - A cell's closing offset and flags are decided when the sequencer issues it, and nothing is
+       issued while a dump waits, so the held cell sees the flags of the scan. The plan now says
+       so.
+     - ``short_last_ms`` (short by 1, 2 and 3 cells, ``D`` = 1 and 2)
+   * - S2
+     - A reference copy of the toggle that follows the inverse of the synchronizer output during
+       ``rst_n`` ends the reset equal to it when an update reaches the second stage on the last
+       reset edge. No copy follows, and the engine runs on its reset values while the ring holds
+       another grid.
+     - high
+     - A bit set by ``rst_n`` forces one copy after release, and the reference follows the
+       synchronizer output, so a flip still in flight causes a second copy. The RTL had this
+       already; the plan's text described the failing scheme and is corrected.
+     - ``reset_update_phase`` (update edges swept across the release, both toggle parities). The
+       earlier runs all passed on a copy with the failing scheme.
+   * - S3
+     - The ``corr_som`` that brings a configuration into force could start m = 0 or, if taken as
+       arriving before the clear, be dropped so that the next millisecond is m = 0. Every reported
+       bit-edge offset moves by 1 ms between the two readings.
+     - medium
+     - The specification states that the correlation is held at the port until the clear ends and
+       becomes cell 0 of m = 0, and that after ``rst_n`` the configuration applies at once without
+       a second clear.
+     - ``config_alignment`` (bit edges at m = 7, 27, 47 give offset 6, after an update and after
+       ``rst_n``)
+   * - S4
+     - The ring's length, field coding, bit order and defaults were open, and ``D = 0`` makes a
+       dump due after every millisecond, so ``corr_ready`` stays low and the ring cannot recover
+       the engine.
+     - medium
+     - The ring register is 18 bits, ``N - 1`` in bits 7:0 and ``D`` in bits 17:8, bit 0 sent
+       first, defaults ``N = 256`` and ``D = 1``. ``D = 0`` is taken as 1, so every loaded value is
+       legal.
+     - ``ring_coding`` (``D = 0``, grid values 0 and 255, the old contents on ``ring_out``, the
+       defaults)
+   * - S5
+     - The winner word's error counts had no width, overflow rule or period. A wrapping count
+       reads 512 missing cells as none, and live counters report events of the next period while
+       the result words wait on ``res_ready``.
+     - medium
+     - Three 8-bit counts in bits 63:40 stop at 255. They are copied into the winner word and
+       cleared when the scan starts, so events during a stalled stream go to the next dump.
+     - ``event_counts`` (over 255 events, a stream held for several milliseconds, a configuration
+       clear)
 
 Checked and found sound: the four-slot schedule at 1, 2 and 256 cells, the 7-cycle bound, the
 widths (see the plan), the SRAM read margin, the port budgets, pin counts per edge, scan shift at

@@ -186,9 +186,10 @@ of step. The engine therefore frames the stream:
 - Correlations accepted after a memory clear and before the first ``corr_som``
   are dropped and counted as *before first flag*.
 - When ``corr_som`` arrives before the millisecond in progress has ``N`` cells,
-  the engine holds that correlation (``corr_ready`` low), first processes each
-  missing cell with ``I = Q = 0``, and counts each such cell as *missing*. It
-  then takes the held correlation as cell 0 of the next millisecond.
+  the engine accepts that correlation and holds it inside, with ``corr_ready``
+  low. It first processes each missing cell with ``I = Q = 0``, counts each
+  such cell as *missing*, and runs a dump if one is due. It then processes the
+  held correlation as cell 0 of the next millisecond.
 - A correlation without ``corr_som`` after ``N`` cells of the millisecond in
   progress is accepted and dropped, and counted as *extra*.
 
@@ -220,6 +221,10 @@ after cell ``N - 1`` of that offset's next closing millisecond. Scans do not
 clear the accumulators, so the first window after a dump replaces the old
 total.
 
+Cells are processed in the order of the framed stream. A correlation held
+while its millisecond's missing cells are zero-filled and a dump runs is
+processed after that dump, so it sees the flags that the dump's scan set.
+
 Partial sums are exact. A window holds at most 20 correlations, so a partial
 stays within -640 to 620 and fits 11 bits. The largest energy of one window is
 ``(640 * 640 * 2) >> 4 = 51200``. An accumulator saturates after 328 windows of
@@ -238,7 +243,8 @@ windows in every period. With ``D = 1`` the dumps follow milliseconds 39, 59,
 
 A dump starts when cell ``N - 1`` of its millisecond has been written into its
 accumulators. ``corr_ready`` is low from the acceptance of that cell until the
-scan ends. Correlations offered meanwhile wait and are taken afterwards in
+scan ends. When that cell is zero-filled, ``corr_ready`` is low from the
+acceptance of the ``corr_som`` that ended the short millisecond. Correlations offered meanwhile wait and are taken afterwards in
 their order. The scan reads the ``N`` accumulator rows, one per cycle. When no
 earlier result stream is still waiting, the first result word is offered, and
 ``corr_ready`` is high again, within ``N + 32`` cycles of the acceptance of the
@@ -361,7 +367,7 @@ The engine takes the shadow value within 10 cycles of ``clk`` after each
 ``ring_clk`` edge at which it is told of a change. It also takes the shadow
 once after every release of ``rst_n``, whatever happened in the ring before.
 A taken value whose two fields equal those of the last value taken changes
-nothing. Any other taken value is a new configuration and restarts the
+nothing. The fields are compared as written, so ``D = 0`` and ``D = 1`` differ. Any other taken value is a new configuration and restarts the
 integration as below. Writing the configuration in force again therefore does
 not restart the engine, and neither does a ring reset while the defaults are
 in force.

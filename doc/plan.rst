@@ -110,7 +110,11 @@ and the E7 add, and no stage can be added to it. The squares and the add are kep
 cycles so that each stage fits the period (see the timing budget below).
 
 Cells of two milliseconds overlap in this pipeline. Each cell therefore carries its own closing
-offset, discard bit and write-instead-of-add bit from acceptance to E7. The slices clear and select
+offset, discard bit and write-instead-of-add bit from its E0 to E7. The three are decided when the
+sequencer issues the cell into its group, not when the port accepts the correlation. A ``corr_som``
+that finds its millisecond short is accepted at once and held in the input register while the
+missing cells are zero-filled and any dump runs, and the sequencer issues nothing while a dump
+waits. The held cell therefore sees the flags that the scan has set. The slices clear and select
 with the copy at E2 and add with the copy at E7.
 
 With a grid of one cell, the next correlation would read the row that the previous one has not yet
@@ -170,9 +174,12 @@ the block, so it is timed at the port like ``ring_in`` and reaches the ring regi
 synchronizer. The ring can therefore take a shift on the first ``ring_clk`` edge after release.
 
 The two domains must agree on the configuration after either reset alone, whatever number of
-updates came before. The toggle synchronizer is not reset by ``rst_n``, and while ``rst_n`` is
-asserted the engine's reference copy follows the inverse of the synchronized toggle. After every
-release the engine therefore sees a change and takes the shadow registers once. A ring reset returns
+updates came before. The toggle synchronizer is not reset by ``rst_n``. A bit that ``rst_n`` sets
+forces one copy of the shadow registers in the first cycle after release, whatever the toggle holds,
+and the engine's reference copy of the toggle follows the synchronized toggle from then on. A flip
+that is still passing the synchronizer at the release therefore causes a second copy once it
+arrives. A reference that followed the inverse of the synchronized toggle during reset would miss
+an update that reaches the second stage on the last edge of the reset. A ring reset returns
 the shadow registers to their defaults and flips the toggle once on the first ``ring_clk`` edge
 after release, so the engine takes the defaults.
 

@@ -29,10 +29,28 @@ Run                        What it covers
 ``ties``                   equal peaks across offsets and across cells
 ``saturation``             accumulators at and just below saturation (``D`` = 327 and 328)
 ``random`` (3 seeds)       random traffic, framing faults, updates and both resets
+``short_last_ms``          the last millisecond of a period short by 1 to 3 cells, its ``corr_som``
+                           accepted at once, and the next period's first window replacing the old total
+``reset_update_phase``     a ring update swept across the ``rst_n`` release in half-cycle steps, both
+                           toggle parities, the last value written in force afterwards
+``config_alignment``       bit edges at m = 7, 27, 47 counted from the applying ``corr_som`` give
+                           offset 6, after an update and after ``rst_n`` (no second clear)
+``ring_coding``            ``D = 0`` taken as 1, grid values 0 and 255, the old contents on
+                           ``ring_out`` bit 0 first through a modelled second ring, the defaults
+``event_counts``           counters stopping at 255, events during a held result stream reported with
+                           the next dump, a configuration clear and ``rst_n``
 ========================== ==========================================================================
 
-Every run ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The twelve runs take about
-5 s together in Verilator. All pass on the frozen RTL, and the workload gives 4.0 cycles per cell.
+Every run ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The seventeen runs take about
+6.5 s together in Verilator. All pass on the frozen RTL, and the workload gives 4.0 cycles per cell.
+The last five are directed runs for the second review's cases (see ``doc/design_review.rst``). They
+check hand-derived values as well as the bench's scoreboard, and each was seen to fail on a copy of
+the RTL with the fault it targets (run r12). The twelve earlier runs all passed on the copy whose
+toggle reference follows the inverse of the synchronizer during reset, which only
+``reset_update_phase`` catches.
+
+``make model-check`` runs the reference model's closed-form cases, including the same five points,
+in CI.
 
 Results
 -------
