@@ -62,12 +62,7 @@
       "+test=saturation",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=19",
-      "+test=short_last_ms",
-      "+test=reset_update_phase",
-      "+test=config_alignment",
-      "+test=ring_coding",
-      "+test=event_counts"
+      "+test=random +seed=19"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,6 +13,7 @@ module altair_bse_tb;
   localparam int DUMP_SLACK = 32;
   localparam int WORKLOAD_ITEMS = 25600;
   localparam int WORKLOAD_WORDS = 84;
+  localparam int unsigned RNG_SEED = 32'h2545_f491;
 
   // PORTS
   logic        clk = 1'b0;
@@ -133,7 +134,7 @@ module altair_bse_tb;
 
   // RANDOM NUMBERS
   // An own generator keeps every simulator on the same sequence.
-  int unsigned rng_state = 32'h2545_f491;
+  int unsigned rng_state = RNG_SEED;
 
   function automatic int unsigned rnd();
     rng_state ^= rng_state << 13;
@@ -1950,13 +1951,58 @@ module altair_bse_tb;
 
   // WATCHDOG
   longint watchdog_cycles = 400000;
+  longint watchdog_start = 0;               // each part of a run has its own budget
+  string part_name = "";
 
   initial begin
     wait (cycle > 0);
-    wait (cycle >= watchdog_cycles);
-    fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
+    wait (cycle - watchdog_start >= watchdog_cycles);
+    fail($sformatf("watchdog: %s still running after %0d cycles", part_name, watchdog_cycles));
     finish_run();
   end
+
+  // PARTS OF A RUN
+  // A configuration that waits for its corr_som lets corr_ready rise only for an offered
+  // correlation without corr_som, so one is sent to see that it is still taken.
+  task automatic end_checks();
+    if (sb_pending) begin
+      send(1'b0, 1, -1);
+      wait_sent();
+      wait_cycles(16);
+    end else if (corr_ready !== 1'b1) begin
+      fail($sformatf("%s: corr_ready low at the end of the run with nothing outstanding", part_name));
+    end
+  endtask
+
+  // Closes one part of a combined run and leaves both resets asserted for the start_up of the next
+  // one. The bench settings, result logs and random numbers go back to their values at time zero,
+  // so the next part draws and indexes exactly as when it runs alone.
+  task automatic next_part(string name);
+    end_checks();
+    traffic_stop();
+    wait_results(50000);
+    $display("%s: ends at cycle %0d", part_name, cycle);
+    reset_assert();
+    ring_reset_assert();
+    rate_limit = 0;
+    res_mode = 0;
+    res_percent = 50;
+    host_cells = 8;
+    traffic_pattern = 0;
+    traffic_gap = 0;
+    early_percent = 0;
+    extra_percent = 0;
+    log_accepts = 1'b0;
+    clear_accept_log();
+    winner_log.delete();
+    offset_log.delete();
+    ring_updates = 0;
+    rng_state = RNG_SEED;
+    part_name = name;
+    watchdog_start = cycle;
+    watchdog_cycles = 400000;
+    $display("%s: starts at cycle %0d", part_name, cycle);
+  endtask
 
   // MAIN
   initial begin
@@ -1964,20 +2010,41 @@ module altair_bse_tb;
       trace = $test$plusargs("trace") ? 1 : 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    part_name = test_name;
+
+    // Five runs go on with a directed case that also runs alone.
     case (test_name)
       "workload": begin
         watchdog_cycles = 200000;
         run_workload();
       end
-      "reset_compute": run_reset_compute();
+      "reset_compute": begin
+        run_reset_compute();
+        next_part("reset_update_phase");
+        run_reset_update_phase();
+      end
       "reset_ring": begin
         watchdog_cycles = 300000;
         run_reset_ring();
+        next_part("ring_coding");
+        run_ring_coding();
       end
-      "grid": run_grid();
-      "framing": run_framing();
+      "grid": begin
+        run_grid();
+        next_part("short_last_ms");
+        run_short_last_ms();
+      end
+      "framing": begin
+        run_framing();
+        next_part("event_counts");
+        run_event_counts();
+      end
       "backpressure": run_backpressure();
-      "config": run_config();
+      "config": begin
+        run_config();
+        next_part("config_alignment");
+        run_config_alignment();
+      end
       "ties": run_ties();
       "saturation": begin
         watchdog_cycles = 400000;
@@ -1995,15 +2062,7 @@ module altair_bse_tb;
       "event_counts": run_event_counts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    // A configuration that waits for its corr_som lets corr_ready rise only for an offered
-    // correlation without corr_som, so one is sent to see that it is still taken.
-    if (sb_pending) begin
-      send(1'b0, 1, -1);
-      wait_sent();
-      wait_cycles(16);
-    end else if (corr_ready !== 1'b1) begin
-      fail("corr_ready low at the end of the run with nothing outstanding");
-    end
+    end_checks();
     finish_run();
   end
 
