@@ -41,12 +41,17 @@ Run                        What it covers
                            the next dump, a configuration clear and ``rst_n``
 ========================== ==========================================================================
 
-Every run ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The seventeen runs take about
-6.5 s together in Verilator. All pass on the frozen RTL, and the workload gives 4.0 cycles per cell.
-The last five are directed runs for the second review's cases (see ``doc/design_review.rst``). They
-check hand-derived values as well as the bench's scoreboard, and each was seen to fail on a copy of
-the RTL with the fault it targets (run r12). The twelve earlier runs all passed on the copy whose
-toggle reference follows the inverse of the synchronizer during reset, which only
+Every run ends in ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The last five rows are
+directed cases for the second review (see ``doc/design_review.rst``). The sign-off command takes at
+most twelve runs, so each of them also runs as the second part of a related run: ``grid`` goes on
+with ``short_last_ms``, ``reset_compute`` with ``reset_update_phase``, ``config`` with
+``config_alignment``, ``reset_ring`` with ``ring_coding`` and ``framing`` with ``event_counts``.
+Each still runs alone by its name. The twelve sign-off runs take about 6.5 s together in Verilator.
+All pass on the frozen RTL, and the workload gives 4.0 cycles per cell.
+
+The directed cases check hand-derived values as well as the bench's scoreboard, and each was seen
+to fail on a copy of the RTL with the fault it targets (run r12). The earlier runs all passed on the
+copy whose toggle reference follows the inverse of the synchronizer during reset, which only
 ``reset_update_phase`` catches.
 
 ``make model-check`` runs the reference model's closed-form cases, including the same five points,

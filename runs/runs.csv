@@ -7,3 +7,4 @@ r08,06cf620,signoff,0.832,0.000,0.034,0,0,412972,19588,r08_first_signoff.rst
 r09,95f8722,route,,,,0,0,,,r09_overflow_after_rtl_change.rst
 r10,b696056,signoff,0.499,0.000,0.059,0,0,406627,19774,r10_signoff.rst
 r11,120ac97,signoff,0.499,0.000,0.059,0,0,406627,19774,r11_clean_signoff.rst
+r12,f44a0ae,signoff,0.499,0.000,0.059,0,0,406627,19774,r12_review_cases.rst

@@ -9,7 +9,9 @@ hard macro in IHP SG13G2 at 120 MHz with eight 512x64 SRAMs.
 ![Routed block](doc/layout.png)
 
 The block is signed off. `make signoff` in a clean checkout of commit `120ac97` rebuilt it to GDS
-and gave **SIGNOFF PASS**, and the project's own checks passed on the same layout (run r11). The one project row left in `signoff/pending`
+and gave **SIGNOFF PASS**, and the project's own checks passed on the same layout (run r11). With
+the directed bench cases of a second design review added, the whole sign-off passed again on the
+same layout (run r12). The one project row left in `signoff/pending`
 notes that the locked planned size of 60,000 cells is twice the specification's estimate; nothing
 fails under it.
 
@@ -69,7 +71,7 @@ core 2125.92 x 1629.18 um, with the keep-out in its northeast corner. `doc/plan.
 ## Use
 
 ```
-make ci          # the test command: lock, design, bench, coverage and mutants; flow to placement;
+make ci          # the test command: model checks; lock, design, bench, coverage and mutants; flow to placement;
                  # floorplan and scan check; equivalence; early sign-off of the constraints
 make gds views   # the block to GDS and its hand-off views in build/flow/views
 make signoff     # everything to GDS, the sign-off command, then the project's own checks
