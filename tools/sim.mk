@@ -13,7 +13,7 @@ SIM_CELL_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT)/sg1
 SIM_CELL_LIBERTY := $(SIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SIM_SRAM_LIBERTY := $(SIM_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 
-.PHONY: xcheck scan-shift
+.PHONY: xcheck scan-shift long-runs
 
 # An include must not take the default goal from the Makefile that includes it.
 SIM_DEFAULT_GOAL := $(.DEFAULT_GOAL)
@@ -32,6 +32,29 @@ xcheck:
 			> sim_$$order.log 2>&1; echo "exit $$?" >> sim_$$order.log; grep -E 'ERROR|XCHECK|reset X' sim_$$order.log; \
 	done; \
 	[ "$$(cat sim_ring.log sim_engine.log | grep -c -e '^XCHECK PASS' -e '^exit 0')" -eq 4 ]
+
+# LONG BENCH RUNS
+# Runs of the top-level bench too long for the sign-off's list, built by poppy's Verilator interface.
+# saturation_grid saturates every accumulator of a 256-cell grid, which gives the largest noise sum.
+# LONG_RTL may name another copy of the RTL, to see the check fail on it.
+LONG_DIR ?= $(SIM_BUILD)/long
+LONG_RTL ?= $(sort $(wildcard $(SIM_ROOT)/rtl/*.sv))
+LONG_RUNS := saturation_grid
+
+long-runs:
+	rm -rf $(LONG_DIR) && mkdir -p $(LONG_DIR)
+	$(POPPY) verilate --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--top-module altair_bse_tb --Mdir $(LONG_DIR)/obj -o bench $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) \
+		$(LONG_RTL) $(SIM_ROOT)/tb/altair_bse_tb.sv > $(LONG_DIR)/build.log 2>&1 || { tail -20 $(LONG_DIR)/build.log; exit 1; }
+	cd $(SIM_ROOT) && for run in $(LONG_RUNS); do \
+		timeout 900 $(LONG_DIR)/obj/bench +test=$$run +period_ns=8.333 > $(LONG_DIR)/$$run.log 2>&1; \
+		echo "exit $$?" >> $(LONG_DIR)/$$run.log; grep -E '^(BENCH|ERROR|exit)' $(LONG_DIR)/$$run.log | head -12; \
+	done; \
+	for run in $(LONG_RUNS); do \
+		grep -q '^BENCH FAIL' $(LONG_DIR)/$$run.log && exit 1; \
+		[ "$$(grep -v '^exit' $(LONG_DIR)/$$run.log | grep -v '^- ' | tail -1)" = "BENCH PASS" ] || exit 1; \
+		grep -qx 'exit 0' $(LONG_DIR)/$$run.log || exit 1; \
+	done; echo "long runs passed: $(LONG_RUNS)"
 
 # SCAN SHIFT
 # The latest netlist of the flow, copied first so that a run of the flow can't change it midway.
