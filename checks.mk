@@ -16,7 +16,7 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
 
 ci:
-	scripts/ci_steps.sh model-check function synth floorplan place check-floorplan equivalence early
+	scripts/ci_steps.sh model-check function long-runs synth floorplan place check-floorplan equivalence early
 
 # FULL SIGN-OFF
 # Rebuilds the block to GDS and its views, runs the sign-off command, then the project's own checks
@@ -25,7 +25,7 @@ signoff-run: $(GDS) $(VIEWS)/altair_bse.lef
 	signoff run $(SIGNOFF_CONFIG) -j 12
 
 own-checks: $(GDS)
-	scripts/ci_steps.sh check-layout check-overflow clock-report ir xcheck scan-shift
+	scripts/ci_steps.sh check-layout check-overflow clock-report ir xcheck scan-shift long-runs
 
 # No overflow at any global route: the first one and each incremental one after repair.
 check-overflow: $(ROUTE_ODB)

@@ -100,8 +100,8 @@ Limits, errors and mode changes
      - A clamp on the 32-bit sum would be unreachable, since 256 x (2^24 - 1) is below 2^32.
      - low
      - The sum has no clamp, and the plan states the bound.
-     - ``saturation_grid`` (every accumulator saturated, largest sum), an on-demand run of about
-       42 s that is not among the sign-off runs; those reach sums of about 2^25
+     - ``saturation_grid`` (every accumulator saturated, largest sum), too long for the sign-off's
+       runs, which reach sums of about 2^25; ``make long-runs`` runs it in CI
 
 Budgets
 -------

@@ -70,6 +70,9 @@ Results
 - ``make xcheck``: no control output is unknown after reset, with the ring released first and with
   ``rst_n`` released first. It was seen to fail on a copy of the RTL without the reset of
   ``res_last`` and on one whose memory clear skipped the accumulator rows.
+- ``make long-runs``: ``saturation_grid`` passes on the RTL in about 2.5 minutes, with every offset
+  word's sum at ``0xFFFFFF00``. It was seen to fail on a copy of the RTL whose noise sums keep only
+  26 bits.
 - ``make scan-shift``: each of the nine chains of the final netlist returns a 256-bit pattern after
   exactly its length, found from the netlist. It was seen to fail on netlist copies with a cut link,
   a scan enable tied low, a bypassed flop and a wrong length.
@@ -77,9 +80,10 @@ Results
 Weaknesses
 ----------
 
-- The largest noise sum, every accumulator of a 256-cell grid saturated, is only in the on-demand
-  run ``saturation_grid`` (about 6.7 million cycles, 42 s), which is not among the sign-off runs.
-  The listed runs reach sums of about 2^25, so a fault in sum bits 26 to 31 would pass them.
+- The largest noise sum, every accumulator of a 256-cell grid saturated, is only in the run
+  ``saturation_grid`` (about 6.7 million cycles), which is too long for the sign-off's runs. Those
+  reach sums of about 2^25, so a fault in sum bits 26 to 31 passes the sign-off's bench, gate-level
+  and mutant checks. ``make long-runs`` runs it on the RTL alone, in CI and among the own checks.
 - The release latency of ``rst_n`` is checked only against the window of 512 to 600 cycles, so a
   one-stage reset synchronizer would pass.
 - The bench keeps ``corr_som`` out of the ten cycles after the ``ring_clk`` edge that tells the

@@ -71,8 +71,9 @@ core 2125.92 x 1629.18 um, with the keep-out in its northeast corner. `doc/plan.
 ## Use
 
 ```
-make ci          # the test command: model checks; lock, design, bench, coverage and mutants; flow to placement;
-                 # floorplan and scan check; equivalence; early sign-off of the constraints
+make ci          # the test command: model checks; lock, design, bench, coverage and mutants;
+                 # long bench runs; flow to placement; floorplan and scan check; equivalence;
+                 # early sign-off of the constraints
 make gds views   # the block to GDS and its hand-off views in build/flow/views
 make signoff     # everything to GDS, the sign-off command, then the project's own checks
 ```
@@ -87,6 +88,7 @@ The project's own checks cover what the sign-off command does not measure:
 | `ir` | the flow's own static IR drop at the stated feed points |
 | `xcheck` | a four-state simulation in which no control output is unknown after reset |
 | `scan-shift` | a shift through every scan chain of the final netlist |
+| `long-runs` | bench runs too long for the sign-off's list: every accumulator saturated, the largest noise sum |
 
 `build/` may be a link to a folder on a cache disk. A stage is redone when the content of its
 inputs changes.
