@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 60000
+# Planned size: twice the count that synthesis gave with LANES = 20, since settings alone move it by half.
+cells = 40000
 
 [limits]
 ir_drop_pct = 3
@@ -69,3 +70,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_cell"
 max = 4.0
+
+# Outline fixed at RTL freeze: die 2146.08 x 1651.86 um from 46% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 3545100
