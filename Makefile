@@ -18,7 +18,7 @@ CHECK_FLOORPLAN_REPORT := $(BUILD)/check_floorplan.txt
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 	BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL)
 
-.PHONY: all synth floorplan place cts route gds views clock-report ir check-layout picture picture-routed check-floorplan equivalence ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route gds views release-views compare-views clock-report ir check-layout picture picture-routed check-floorplan equivalence ci-flow clean-flow FORCE
 all: place picture check-floorplan
 
 # CONTENT STAMPS
@@ -136,27 +136,28 @@ $(GDS): $(STAMPS)/gds.hash
 gds: $(GDS)
 
 # HAND-OFF VIEWS
-# Abstract LEF, a Liberty model for each corner (each in a session of its own, from constraints
-# without the driving cells, which name the slow library), the final netlist, SPEF and SDC.
+# GDS, DEF, the final netlist, the abstract LEF, SPEF at maximum, nominal and minimum RC, a timing model
+# for each corner from its own parasitics, and each mode's constraints resolved at each corner.
 VIEWS := $(BUILD)/views
-VIEW_CORNERS := slow fast typ
-VIEW_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(BUILD)/libs/$(SRAM)_slow_1p08V_125C.lib
-VIEW_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(BUILD)/libs/$(SRAM)_fast_1p32V_m55C.lib
-VIEW_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(BUILD)/libs/$(SRAM)_typ_1p20V_25C.lib
+VIEW_INPUTS := $(GDS) $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(SRAM_LIBS) \
+	$(FLOORPLAN_DIR)/plan.json constraints/func.sdc constraints/shift.sdc flow/views.sh flow/views.tcl \
+	flow/view_sdc.tcl flow/extract_rc.tcl flow/abstract_lef.py
 
 $(STAMPS)/views.hash: $(GDS) FORCE
-	@$(call stamp,$@,$(GDS) $(RESULTS)/6_final.sdc flow/views.tcl,$(LAYOUT_TOOL_VERSION))
+	@$(call stamp,$@,$(VIEW_INPUTS),$(LAYOUT_TOOL_VERSION) $(shell openroad -version 2>/dev/null))
 
 $(VIEWS)/altair_bse.lef: $(STAMPS)/views.hash
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(VIEWS)/views.sdc
-	$(foreach corner,$(VIEW_CORNERS),RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) VIEW_CORNER=$(corner) \
-		VIEW_SDC=$(VIEWS)/views.sdc VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
-		$(call layout_script,flow/views.tcl) > $(VIEWS)/$(corner).log 2>&1 &&) true
-	$(foreach kind,gds def v spef sdc,cp $(RESULTS)/6_final.$(kind) $(VIEWS)/altair_bse.$(kind) &&) true
-	rm $(VIEWS)/views.sdc
+	RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) SRAM_LIB_DIR=$(BUILD)/libs \
+		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLAN=$(FLOORPLAN_DIR)/plan.json \
+		LAYOUT_RUN="$(call layout_script,)" flow/views.sh
 
 views: $(VIEWS)/altair_bse.lef
+
+# The released abstract and timing models are committed, and sign-off holds them equal to a rebuild.
+release-views: $(VIEWS)/altair_bse.lef
+	mkdir -p views
+	cp $(VIEWS)/altair_bse.lef $(VIEWS)/altair_bse_*.lib views/
 
 # CLOCK TREE REPORT
 # Insertion delay and skew per clock, for the port registers and the SRAMs, on the final layout
@@ -186,10 +187,20 @@ $(IR)/ir_drop.txt: $(GDS) flow/feed_points.py flow/ir_drop.tcl
 ir: $(IR)/ir_drop.txt
 
 # ROUTED LAYOUT CHECK
-# The floorplan and scan checks on the routed design, before the final report drops the obstructions.
-check-layout: $(ROUTE_ODB)
+# The floorplan and scan checks on the routed design, before the final report drops the obstructions,
+# with the abstract that the chip receives; then the final GDS against the keep-out and TopMetal2.
+check-layout: $(ROUTE_ODB) $(VIEWS)/altair_bse.lef
 	openroad -python -exit scripts/check_floorplan.py --def $(RESULTS)/5_route.def --outline $(FLOORPLAN_DIR)/outline.mk \
-		--netlist $(SYNTH_NETLIST) --config flow/config.mk --platform $(PLATFORM_DIR) | tee $(BUILD)/check_layout.txt; \
+		--netlist $(SYNTH_NETLIST) --config flow/config.mk --platform $(PLATFORM_DIR) \
+		--abstract $(VIEWS)/altair_bse.lef | tee $(BUILD)/check_layout.txt; exit $${PIPESTATUS[0]}
+	$${PYTHON_EXE:?} scripts/check_gds_keepout.py --gds $(GDS) --plan $(FLOORPLAN_DIR)/plan.json \
+		| tee $(BUILD)/check_gds_keepout.txt; exit $${PIPESTATUS[0]}
+
+# VIEWS AGAINST THE LAYOUT
+# Port slacks of each timing model against the flat layout with the same constraints and parasitics.
+compare-views: $(VIEWS)/altair_bse.lef
+	python3 scripts/compare_views.py --views $(VIEWS) --platform $(PLATFORM_DIR) --sram-libs $(BUILD)/libs \
+		--signoff $(SIGNOFF_OUT)/altair_bse --work $(BUILD)/compare_views | tee $(BUILD)/compare_views.tsv; \
 		exit $${PIPESTATUS[0]}
 
 # PICTURE

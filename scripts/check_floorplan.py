@@ -10,6 +10,7 @@ ASPECT = 1.3
 ASPECT_TOLERANCE = 0.05
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+CHIP_LAYERS = ["TopVia2", "TopMetal2"]
 SUPPLY_LAYERS = ["Metal1", "Metal5", "TopMetal1"]
 SLICE_NAME = re.compile(r"^g_slice\\?\[(\d+)\\?\]\.u_slice\.u_(low|high)\.")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
@@ -67,6 +68,10 @@ def synthesized_area(netlist, sizes):
     return cells, macros
 
 
+def snap(value, grid=0.005):
+    return round(round(value / grid) * grid, 3)
+
+
 def overlaps(box, area):
     return box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3]
 
@@ -81,7 +86,8 @@ def check_outline(check, block, core, netlist_area, macro_area):
     width, height = die[2] - die[0], die[3] - die[1]
     check.expect(width > height and abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
                  f"outline {width:.2f} x {height:.2f} um is not about {ASPECT}:1, wider than tall")
-    keepout = [die[0] + 0.8 * width, die[1] + 0.75 * height, die[2], die[3]]
+    # On the 5 nm grid, as the floorplan step writes it
+    keepout = [snap(die[0] + 0.8 * width), snap(die[1] + 0.75 * height), die[2], die[3]]
     keepout_in_core = max(0.0, core[2] - keepout[0]) * max(0.0, core[3] - keepout[1])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (netlist_area + macro_area) / (core_area - keepout_in_core)
@@ -372,6 +378,194 @@ def check_layers(check, block, settings):
                 break
 
 
+class LefTokens:
+    def __init__(self, path):
+        self.words = []
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+            self.words.extend((word, number) for word in line.split("#")[0].replace(";", " ; ").split())
+        self.position = 0
+
+    def next(self):
+        if self.position >= len(self.words):
+            raise ValueError("the LEF ends inside a statement")
+        self.position += 1
+        return self.words[self.position - 1]
+
+    def statement(self):
+        """The words up to the next ';', which is dropped."""
+        words = []
+        while True:
+            word, _ = self.next()
+            if word == ";":
+                return words
+            words.append(word)
+
+
+def read_shapes(tokens, errors, shapes, owner):
+    """LAYER, RECT and POLYGON statements of a PORT or OBS, up to its END."""
+    layer = None
+    while True:
+        word, line = tokens.next()
+        if word == "END":
+            return
+        rest = tokens.statement()
+        if word == "LAYER":
+            layer = rest[0] if rest else None
+            continue
+        if word not in ("RECT", "POLYGON", "VIA", "PATH"):
+            continue
+        if rest[:1] == ["MASK"]:
+            rest = rest[2:]
+        try:
+            values = [float(value) for value in rest]
+        except ValueError:
+            values = []
+        if word == "RECT" and len(values) == 4:
+            x0, y0, x1, y1 = values
+            points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+        elif word == "POLYGON" and len(values) >= 6 and len(values) % 2 == 0:
+            points = list(zip(values[0::2], values[1::2]))
+        else:
+            errors.append(f"line {line}: cannot read {word} {' '.join(rest)} of {owner}")
+            continue
+        if layer is None:
+            errors.append(f"line {line}: {word} of {owner} on no layer")
+            continue
+        shapes.append({"owner": owner, "layer": layer, "points": points, "rect": word == "RECT", "line": line})
+
+
+def read_abstract(path, name):
+    """The SIZE, ORIGIN, pin shapes and obstructions of one MACRO, and what could not be read."""
+    tokens = LefTokens(path)
+    macro = None
+    errors = []
+    while tokens.position < len(tokens.words):
+        word, _ = tokens.next()
+        if word != "MACRO":
+            continue
+        found, _ = tokens.next()
+        if found != name:
+            continue
+        macro = {"size": None, "origin": (0.0, 0.0), "pins": [], "obstructions": []}
+        pin = None
+        while True:
+            word, line = tokens.next()
+            if word == "END":
+                ended, _ = tokens.next()
+                if pin is not None and ended == pin:
+                    pin = None
+                    continue
+                if ended == name:
+                    break
+                errors.append(f"line {line}: unexpected END {ended}")
+            elif word == "PIN" and pin is None:
+                pin, _ = tokens.next()
+            elif word == "PORT" and pin is not None:
+                read_shapes(tokens, errors, macro["pins"], f"pin {pin}")
+            elif word == "OBS" and pin is None:
+                read_shapes(tokens, errors, macro["obstructions"], "OBS")
+            elif word in ("SIZE", "ORIGIN") and pin is None:
+                rest = tokens.statement()
+                try:
+                    if word == "SIZE" and len(rest) == 3 and rest[1] == "BY":
+                        macro["size"] = (float(rest[0]), float(rest[2]))
+                    elif word == "ORIGIN" and len(rest) == 2:
+                        macro["origin"] = (float(rest[0]), float(rest[1]))
+                    else:
+                        raise ValueError
+                except ValueError:
+                    errors.append(f"line {line}: cannot read {word} {' '.join(rest)}")
+            else:
+                tokens.statement()
+        break
+    return macro, errors
+
+
+def clipped_area(points, box):
+    """Area of a polygon inside a box, by clipping it to each side of the box in turn."""
+    sides = [(0, box[0], 1), (0, box[2], -1), (1, box[1], 1), (1, box[3], -1)]
+    for axis, edge, direction in sides:
+        inside = list(points)
+        points = []
+        for index, point in enumerate(inside):
+            previous = inside[index - 1]
+            point_in = (point[axis] - edge) * direction >= 0
+            previous_in = (previous[axis] - edge) * direction >= 0
+            if point_in != previous_in:
+                fraction = (edge - previous[axis]) / (point[axis] - previous[axis])
+                points.append((previous[0] + fraction * (point[0] - previous[0]),
+                               previous[1] + fraction * (point[1] - previous[1])))
+            if point_in:
+                points.append(point)
+        if not points:
+            return 0.0
+    return abs(sum(points[index - 1][0] * point[1] - point[0] * points[index - 1][1]
+                   for index, point in enumerate(points))) / 2
+
+
+def union_area(boxes, area):
+    """Area of the union of boxes within one box, by strips between the boxes' x edges."""
+    boxes = [[max(box[0], area[0]), max(box[1], area[1]), min(box[2], area[2]), min(box[3], area[3])]
+             for box in boxes]
+    boxes = [box for box in boxes if box[0] < box[2] and box[1] < box[3]]
+    edges = sorted({x for box in boxes for x in (box[0], box[2])})
+    total = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        total += covered * (right - left)
+    return total
+
+
+def check_abstract(check, block, die, keepout, path):
+    name = block.getName()
+    try:
+        macro, errors = read_abstract(path, name)
+    except (OSError, UnicodeDecodeError, ValueError) as error:
+        check.expect(False, f"abstract {path} cannot be read: {error}")
+        return
+    for error in errors:
+        check.expect(False, f"abstract {error}")
+    if not check.expect(macro is not None, f"abstract {path} has no MACRO {name}"):
+        return
+    size = macro["size"]
+    if check.expect(size is not None, f"abstract MACRO {name} has no SIZE"):
+        check.expect(abs(size[0] - (die[2] - die[0])) <= 0.005 and abs(size[1] - (die[3] - die[1])) <= 0.005,
+                     f"abstract SIZE {size[0]} BY {size[1]} is not the die, {die[2] - die[0]:.3f} by "
+                     f"{die[3] - die[1]:.3f} um")
+
+    # The die's corner and the macro's ORIGIN carry LEF coordinates into the DEF's.
+    shift = (die[0] + macro["origin"][0], die[1] + macro["origin"][1])
+    shapes = macro["pins"] + macro["obstructions"]
+    for shape in shapes:
+        shape["points"] = [(x + shift[0], y + shift[1]) for x, y in shape["points"]]
+        where = f"{shape['owner']} on {shape['layer']} at line {shape['line']}"
+        check.expect(shape["layer"] not in CHIP_LAYERS, f"abstract {where} is on a layer of the chip")
+        inside = clipped_area(shape["points"], keepout)
+        check.expect(inside < 1e-6, f"abstract {where} covers {inside:.3f} um2 of the keep-out")
+
+    open_area = [[die[0], die[1], die[2], keepout[1]], [die[0], keepout[1], keepout[0], die[3]]]
+    wanted = sum((box[2] - box[0]) * (box[3] - box[1]) for box in open_area)
+    for layer in KEEPOUT_LAYERS:
+        points = [shape["points"] for shape in macro["obstructions"] if shape["layer"] == layer and shape["rect"]]
+        if not check.expect(points, f"abstract has no OBS rectangle on {layer}, so the chip could route over us"):
+            continue
+        boxes = [[min(x for x, _ in corners), min(y for _, y in corners), max(x for x, _ in corners),
+                  max(y for _, y in corners)] for corners in points]
+        covered = sum(union_area(boxes, box) for box in open_area)
+        check.expect(abs(covered - wanted) <= 1.0, f"abstract OBS on {layer} covers {covered:.1f} of the "
+                     f"{wanted:.1f} um2 of the die less the keep-out")
+    check.note(f"abstract {Path(path).name}: {len(macro['pins'])} pin shapes, {len(macro['obstructions'])} "
+               f"obstructions on {len({shape['layer'] for shape in macro['obstructions']})} layers")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -379,6 +573,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--outline", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--abstract")
     args = parser.parse_args()
 
     import odb
@@ -386,7 +581,8 @@ def main():
     check = Check()
     platform = Path(args.platform)
     lefs = [platform / "lef/sg13g2_tech.lef", platform / "lef/sg13g2_stdcell.lef", platform / f"lef/{SRAM}.lef"]
-    for path in [Path(args.def_file), Path(args.netlist), Path(args.config), Path(args.outline), *lefs]:
+    inputs = [Path(args.def_file), Path(args.netlist), Path(args.config), Path(args.outline), *lefs]
+    for path in inputs + ([Path(args.abstract)] if args.abstract else []):
         if not path.is_file() or path.stat().st_size == 0:
             print(f"check_floorplan: FAIL, {path} is missing or empty")
             return 1
@@ -418,6 +614,8 @@ def main():
     check_scan(check, block)
     check_chains(check, block)
     check_layers(check, block, settings)
+    if args.abstract:
+        check_abstract(check, block, die, keepout, args.abstract)
 
     for line in check.notes:
         print(f"check_floorplan: {line}")

@@ -60,6 +60,15 @@ module = "bse_reset_sync"
 text = ["scan_mode ? rst_n : stages[1]"]
 reason = "the testbench holds scan_mode low as functional operation requires; the bypass arm is run by the scan shift simulation of the netlist, in which the reset of the registers on clk comes through it"
 
+# RELEASED VIEWS
+[[rebuilt]]
+committed = "views/altair_bse.lef"
+built = "build/flow/views/altair_bse.lef"
+
+[[rebuilt]]
+committed = "views/altair_bse_*.lib"
+built = "build/flow/views/altair_bse_*.lib"
+
 # DECKS
 # The kit's extra rules are left out, as a release of over 10,000 cells does.
 [decks]
