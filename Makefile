@@ -161,9 +161,13 @@ release-views: $(VIEWS)/altair_bse.lef
 
 # CLOCK TREE REPORT
 # Insertion delay and skew per clock, for the port registers and the SRAMs, on the final layout
-# with its parasitics, one corner a session.
-clock-report: $(GDS)
-	$(foreach corner,slow fast typ,CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(RESULTS)/6_final.spef \
+# with each corner's own parasitics, one corner a session.
+CLOCK_RC_slow := rcmax
+CLOCK_RC_fast := rcmin
+CLOCK_RC_typ := rcnom
+
+clock-report: $(VIEWS)/altair_bse.lef
+	$(foreach corner,slow fast typ,CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(VIEWS)/altair_bse_$(CLOCK_RC_$(corner)).spef \
 		CLOCK_CORNER=$(corner) CLOCK_REPORT=$(REPORTS)/clock_$(corner).txt PLATFORM_DIR=$(PLATFORM_DIR) \
 		SRAM_LIB_DIR=$(BUILD)/libs openroad -exit scripts/clock_report.tcl > $(REPORTS)/clock_$(corner).log 2>&1 &&) true
 	cat $(REPORTS)/clock_slow.txt $(REPORTS)/clock_fast.txt $(REPORTS)/clock_typ.txt
