@@ -25,7 +25,7 @@ signoff-run: $(GDS) $(VIEWS)/altair_bse.lef
 	signoff run $(SIGNOFF_CONFIG) -j 12
 
 own-checks: $(GDS)
-	scripts/ci_steps.sh check-layout check-overflow clock-report ir xcheck scan-shift long-runs
+	scripts/ci_steps.sh check-layout check-overflow clock-report compare-views ir xcheck scan-shift long-runs
 
 # No overflow at any global route: the first one and each incremental one after repair.
 check-overflow: $(ROUTE_ODB)

@@ -9,34 +9,63 @@ Views
 -----
 
 ``make views`` builds every hand-off view from the committed sources into ``build/flow/views/``.
+The abstract and the three timing models are also committed under ``views/``, and every sign-off
+run holds them equal to the ones just built. The table names the run that built the released set.
 
-================================ ==========================================================
-View                             Contents
-================================ ==========================================================
-``altair_bse.gds``               layout, merged with the kit's cells and SRAMs
-``altair_bse.lef``               abstract: outline, pins, obstructions on Metal1 to Metal5
-``altair_bse_slow.lib``          timing model at 1.08 V, 125 C
-``altair_bse_typ.lib``           timing model at 1.20 V, 25 C
-``altair_bse_fast.lib``          timing model at 1.32 V, -40 C
-``altair_bse.def``               final layout, for the chip's own extraction
-``altair_bse.v``                 final netlist with scan chains
-``altair_bse.spef``              parasitics of the final layout, nominal extraction
-``altair_bse.sdc``               functional-mode constraints as the flow last read them
-================================ ==========================================================
+=================================== ============================================ ========== =======
+View                                Contents                                     Mode       Run
+=================================== ============================================ ========== =======
+``altair_bse.gds``                  layout, merged with the kit's cells and      all        r13
+                                    SRAMs
+``altair_bse.lef``                  abstract: outline, pins, obstructions on     all        r13
+                                    Metal1 to TopMetal1 except the keep-out
+``altair_bse_slow_1p08V_125C.lib``  timing model, 1.08 V 125 C, maximum RC       both       r13
+``altair_bse_typ_1p20V_25C.lib``    timing model, 1.20 V 25 C, nominal RC        both       r13
+``altair_bse_fast_1p32V_m40C.lib``  timing model, 1.32 V -40 C, minimum RC       both       r13
+``altair_bse.v``                    final netlist with the nine scan chains      all        r13
+``altair_bse.def``                  final layout                                 all        r13
+``altair_bse_rcmax.spef``           parasitics, maximum RC (slow corner)         all        r13
+``altair_bse_rcnom.spef``           parasitics, nominal RC (typical corner)      all        r13
+``altair_bse_rcmin.spef``           parasitics, minimum RC (fast corner)         all        r13
+``altair_bse_func_CORNER.sdc``      functional constraints resolved at CORNER    ``func``   r13
+``altair_bse_shift_CORNER.sdc``     shift constraints resolved at CORNER         ``shift``  r13
+=================================== ============================================ ========== =======
 
-Each Liberty view is written in a session of its own, with only its corner loaded, from an SDC
-without the driving-cell lines. The SRAM timing inside the views comes from the kit's SRAM Liberty
-models, so figures that rest on them are estimates of the memories' timing.
+- The SPEF files come from one extraction with the kit's rules, with every capacitance scaled by
+  1.12 (maximum) or 0.88 (minimum) and resistance left nominal, as sign-off does.
+- Each SDC file is the mode's committed constraints as read on the routed layout at one corner,
+  written back with every value resolved, in ns and pF. The port budgets name the register nearest
+  the mean clock arrival at that corner, so the three files of a mode differ in that name only.
+  They hold exactly the lines that sign-off read at that corner and mode.
+- Each timing model is written from its own corner's SPEF in a session with only that corner
+  loaded. It models both modes, with ``scan_en`` and ``scan_mode`` left free. Its arcs already hold
+  sign-off's 5% OCV, so the chip should not derate the block's arcs again. Its clock insertion
+  counts only when the chip times ``clk`` and ``ring_clk`` as propagated clocks.
+- SRAM timing inside the models comes from the kit's SRAM Liberty models, so the figures that rest
+  on it are estimates. ``doc/timing.rst`` compares the models with the flat layout.
 
 Placement at the chip
 ---------------------
 
 - The pins assume that ``corr_`` faces the correlator bank on the west and ``res_`` faces the
   receiver processor on the south.
-- The northeast corner of the outline, one fifth of the width by one quarter of the height, is
-  left empty on every layer for the chip's process and temperature monitor.
-- Signals use Metal1 to Metal5 only. The block's grid uses Metal5 and TopMetal1. TopMetal2 is free
-  over the whole block for the chip's own supply and routing.
+- Signals use Metal1 to Metal5 only. The block's grid uses Metal5 and TopMetal1. Nothing of the
+  block is drawn on TopVia2 or TopMetal2, which are free over the whole block for the chip's supply
+  and routing. The abstract obstructs Metal1 to TopMetal1 everywhere else.
+
+Keep-out
+--------
+
+The northeast corner, from (1716.865, 1238.895) um to the block's corner (2146.08, 1651.86) um, is
+reserved for the chip's process and temperature monitor. It is one fifth of the width by one quarter
+of the height. The block draws nothing there on any layer, and its abstract has no obstruction or
+pin there, so the chip may place the monitor and route to it on every layer. ``make check-layout``
+checks both the abstract and the final GDS.
+
+The block's own shapes run up to the keep-out's west and south edges. The nearest are the N-well of
+fill cells 0.145 um west of it, SRAM edge cells (Metal1 0.285 um away) and Metal5 and via shapes of
+the grid about 2.5 um away. The chip must therefore keep the kit's spacing rules from those edges,
+as from any block edge, for example with a placement halo of 1 um around the monitor.
 
 Pins
 ----
@@ -53,17 +82,25 @@ Ports        Edge                          Note
 Supply
 ------
 
-The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps. The chip feeds them
-from TopMetal2 straps that cross them. The static IR-drop figure in ``README.md`` assumes the
-feed-point pitch named in its run record, and counts only the drop inside the block. The drop of
-the chip's own grid comes on top, so the chip must keep its share within the 3% budget.
+The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps, 2.2 um wide, in
+pairs of one VDD and one VSS strap 12.5 um apart, every 75.6 um. East of the keep-out's west edge they stop 1.6 um below
+it. The chip feeds them from horizontal TopMetal2 straps with a via array at each crossing.
+
+The static IR-drop figure in ``README.md`` assumes that the chip's TopMetal2 straps cross the block
+every 151.2 um for each net, with VDD and VSS straps interleaved 75.6 um apart, and that each
+crossing is an ideal source. It counts only the drop inside the block. The chip's own grid adds its
+drop on top, so the chip must keep its share within the 3% budget and place its straps no wider
+apart than that.
 
 Clocks and resets
 -----------------
 
 - ``clk`` is the 120 MHz compute clock. ``ring_clk`` runs the configuration ring at 20 MHz and is
   asynchronous to ``clk``.
-- ``rst_n`` may be asserted and released at any time. The block synchronizes its release.
+- Both clocks enter on their ports and are buffered inside. Drive each from one clean source; the
+  block's insertion delay is in the timing models and in ``doc/timing.rst``.
+- ``rst_n`` may be asserted and released at any time, without a clock. The block synchronizes its
+  release to ``clk``, and the registers leave reset two ``clk`` edges later.
 - ``ring_rst_n`` must be released on a rising ``ring_clk`` edge, since it is timed like
   ``ring_in`` and has no release synchronizer inside the block.
 - In scan mode (``scan_mode`` high) ``rst_n`` reaches the registers directly and every clock gate
@@ -94,28 +131,5 @@ whole test.
 Timing and congestion
 ---------------------
 
-The figures below come from the whole sign-off run r10 on extracted parasitics, with the SRAMs
-timed by the kit's SRAM Liberty models, so their share is an estimate.
-
-============================== ================== ================== ==================
-Check                          slow, 1.08 V 125 C typ, 1.20 V 25 C   fast, 1.32 V -40 C
-============================== ================== ================== ==================
-``func`` setup slack           +0.499 ns          +2.756 ns          +3.317 ns
-``func`` hold slack            +0.159 ns          +0.104 ns          +0.059 ns
-``shift`` setup slack          +7.317 ns          +7.707 ns          +7.936 ns
-``shift`` hold slack           +0.159 ns          +0.104 ns          +0.059 ns
-============================== ================== ================== ==================
-
-- The worst setup path is a dump lane's 32-bit sum, from a read register through the adder into
-  ``sum``. The SRAM read into its read register and the accumulator add into ``A_DIN`` follow
-  closely. The SRAM clock pins are planned about 0.37 ns ahead of the registers' mean arrival at
-  the slow corner, which gives the read path that margin.
-- Hold is tightest at the SRAMs' ``A_DIN`` and ``A_ADDR`` pins at the fast corner. 338 delay cells
-  sit at those pins, most within 10 um.
-- ``clk`` reaches its registers 1.58 to 1.67 ns after the port at the slow corner, with 87 ps of
-  skew, and the port registers lie within 47 ps of the mean. ``ring_clk`` reaches its 38
-  registers after 0.43 ns with 3 ps of skew.
-- Global routing uses 11% of the tracks overall, at most 15% on Metal3, with no overflow. The
-  tightest places are the mouths of the hub's corridor, where the wires between the two rows of
-  slices turn into the channels, and the SRAM pin edges. Nothing of the chip should be routed over
-  the block below TopMetal2.
+``doc/timing.rst`` gives the slack of each mode at each corner with its worst paths, the clock
+insertion and skew, the port budgets and the routing usage.

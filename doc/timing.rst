@@ -1,0 +1,161 @@
+Timing and congestion
+=====================
+
+This note gives the routed block's timing at each corner, its clock tree, the port budgets it was
+closed against, how the hand-off timing models compare with the flat layout, and where routing is
+tightest. Timing figures come from the whole sign-off run r13 (commit ``3373002``), which extracts
+the layout afresh and times each mode at each corner in a session of its own, with 5% OCV on cells
+and nets. The slow corner is timed with maximum RC and the fast corner with minimum RC, with every
+capacitance 12% above or below the nominal extraction.
+
+Every path into or out of an SRAM is timed with the kit's SRAM Liberty models, whose setup, hold
+and clock-to-output figures we could not check against silicon or a transistor-level run. Figures
+on those paths are estimates.
+
+Slack
+-----
+
+=================== ================== ================== ==================
+Check               slow, 1.08 V 125 C typ, 1.20 V 25 C   fast, 1.32 V -40 C
+=================== ================== ================== ==================
+``func`` setup      +0.499 ns          +2.756 ns          +3.317 ns
+``func`` hold       +0.159 ns          +0.104 ns          +0.059 ns
+``func`` recovery   +2.849 ns          +3.653 ns          +4.094 ns
+``func`` removal    +0.847 ns          +0.487 ns          +0.298 ns
+``shift`` setup     +7.317 ns          +7.707 ns          +7.936 ns
+``shift`` hold      +0.159 ns          +0.104 ns          +0.059 ns
+=================== ================== ================== ==================
+
+The worst path of each check:
+
+============================ ========================================= =========================================
+Check, corner                Startpoint                                Endpoint
+============================ ========================================= =========================================
+``func`` setup, slow         ``g_slice[0].u_slice.read_field[96]``     ``g_slice[0].u_slice.sum[156]``
+``func`` setup, typ and fast ``corr_valid`` (port)                     ``u_input.count_extra[5]``
+``func`` hold, every corner  ``g_slice[0].u_slice.partial[7]``         SRAM ``g_slice[0].u_slice.u_low.u_macro/A_DIN[7]``
+``func`` recovery            ``rst_n`` (port, bounded at 8.333 ns)     ``u_reset_sync.stages[0]``
+``func`` removal             ``u_reset_sync.stages[1]``                ``g_slice[0].u_slice.partial[88]``
+``shift`` setup              ``u_ring.shadow[14]``                     ``u_config_sync.taken_dump_length[6]``
+============================ ========================================= =========================================
+
+- At the slow corner the dump lane's 32-bit add binds: a read register through the adder into
+  ``sum``. The SRAM read into its read register and the accumulator add into ``A_DIN`` follow
+  within 0.1 ns. At the faster corners the logic has room and the correlation input ``corr_valid``,
+  which has 3.75 ns of its cycle outside, binds.
+- Hold is tightest at the SRAMs' data and address pins. The SRAMs are clocked early (below), so
+  the registers that feed them launch late against the SRAM's clock, and delay cells sit at those
+  pins. The margin rests on the SRAM model's hold figure.
+- The ``shift`` setup path is the ring-to-``clk`` crossing, bounded at one ``clk`` period by
+  ``set_max_delay``. Shift itself runs at 20 MHz with over 40 ns of slack.
+
+Clock tree
+----------
+
+The tree was built on ``clk`` and ``ring_clk`` from their ports. ``make clock-report`` reads the
+final layout with each corner's own parasitics and gives the late arrival of the rising edge, with
+the 5% derate, at every register and SRAM clock pin (run r13).
+
+=========================================== ================ ================ ================
+Figure                                      slow             typ              fast
+=========================================== ================ ================ ================
+``clk`` insertion, 3,309 registers          1.665-1.769 ns   1.053-1.135 ns   0.718-0.781 ns
+``clk`` mean arrival                        1.722 ns         1.098 ns         0.752 ns
+``clk`` skew                                0.104 ns         0.082 ns         0.063 ns
+``clk`` port registers, largest offset      0.055 ns         0.043 ns         0.032 ns
+``clk`` SRAM clock pins, ahead of the mean  0.391 ns         0.247 ns         0.162 ns
+``ring_clk`` insertion, 38 registers        0.462-0.467 ns   0.292-0.297 ns   0.198-0.204 ns
+``ring_clk`` skew                           0.004 ns         0.006 ns         0.006 ns
+=========================================== ================ ================ ================
+
+The SRAMs are clocked about 0.4 ns early at the slow corner on purpose, to give the read path that
+margin. It is planned in ``doc/plan.rst``.
+
+Port budgets
+------------
+
+Each port's outside delay counts from the mean clock arrival at the registers. The SDC does that
+with ``-reference_pin`` on the register nearest the mean, which is why the resolved constraints
+differ by corner. Minimum delays are 0 ns. Inputs are driven by ``sg13g2_buf_4`` and outputs load
+10 fF.
+
+=============================================== ============== ============== ==============
+Ports                                           Clock          ``func``       ``shift``
+=============================================== ============== ============== ==============
+``corr_valid``, ``corr_som``, ``corr_i``,       ``clk``        3.75 ns        20 ns
+``corr_q``, ``corr_ready``
+``res_valid``, ``res_data``, ``res_last``,      ``clk``        3.3 ns         20 ns
+``res_ready``
+``ring_in``, ``ring_out``, ``ring_shift``,      ``ring_clk``   20 ns          20 ns
+``ring_update``, ``ring_rst_n``
+``scan_in[0:7]``, ``scan_out[0:7]``             ``clk``        3.3 ns         20 ns
+``scan_in[8]``, ``scan_out[8]``                 ``ring_clk``   3.3 ns         20 ns
+``scan_en``, ``scan_mode``                      ``clk``        held at 0      held at 1
+``rst_n``                                       ``clk``        3.3 ns, and    held at 1
+                                                               the release
+                                                               within
+                                                               8.333 ns
+=============================================== ============== ============== ==============
+
+Hand-off timing models
+----------------------
+
+Each Liberty view is written from its own corner's parasitics, in a session with only that corner
+loaded. To compare them with sign-off, ``make compare-views`` times a few ports twice at each
+corner: on the flat routed layout with the hand-off SDC and SPEF of that corner, and on the model
+alone in a wrapper, clocked through its pin with the same budgets. The flat figures equal sign-off's
+wherever sign-off's per-endpoint listing shows the port (for example ``corr_valid`` setup +1.768 ns
+at slow, +3.317 ns at fast, and hold +0.363 ns and +0.117 ns). The hand-off SDC files hold exactly
+the lines that sign-off read, and the SPEF files hold exactly its net capacitances.
+
+========== ================ ====== ============= ============= ===========
+Corner     Port             Check  Flat          Model         Model - flat
+========== ================ ====== ============= ============= ===========
+slow       ``corr_valid``   setup  +1.768 ns     +1.772 ns     +0.005 ns
+slow       ``corr_valid``   hold   +0.363 ns     +0.364 ns     +0.001 ns
+slow       ``res_ready``    setup  +1.695 ns     +1.699 ns     +0.004 ns
+slow       ``res_data[0]``  setup  +4.044 ns     +3.992 ns     -0.052 ns
+slow       ``res_data[0]``  hold   +0.589 ns     +0.544 ns     -0.045 ns
+slow       ``ring_out``     hold   +1.098 ns     +1.144 ns     +0.047 ns
+typ        ``corr_valid``   setup  +2.756 ns     +2.760 ns     +0.003 ns
+typ        ``res_data[0]``  setup  +4.336 ns     +4.301 ns     -0.035 ns
+fast       ``corr_valid``   setup  +3.317 ns     +3.320 ns     +0.003 ns
+fast       ``corr_valid``   hold   +0.117 ns     +0.117 ns     0.000 ns
+fast       ``res_data[0]``  hold   +0.197 ns     +0.176 ns     -0.021 ns
+fast       ``ring_out``     hold   +0.366 ns     +0.384 ns     +0.018 ns
+========== ================ ====== ============= ============= ===========
+
+Over the 66 comparisons the largest difference is 0.054 ns, and the check fails above 0.1 ns. Inputs
+agree within 11 ps. Outputs on ``clk`` read up to 54 ps pessimistic in the model, which can't credit
+the clock tree that the output register shares with the reference register. ``ring_out`` reads up to
+47 ps optimistic at slow, against more than 1 ns of hold and 28 ns of setup slack.
+
+The models were written with sign-off's 5% OCV in force, so their arcs already hold it. Derating the
+block's arcs again at the chip adds about 0.12 ns to each output at the slow corner. The models
+hold the block's clock insertion as clock-tree arcs, which count only where the chip times the
+block's clocks as propagated. In the comparison the wrapper takes the reference register's arrival
+as the mean arrival with 5% either way, which matches the flat figures above.
+
+Routing
+-------
+
+The final global route (run r13's layout, unchanged since r10) uses these shares of the tracks,
+with no overflow on any layer. Metal1 carries only the cells' own pins.
+
+=========== ================ ============ ========== ==================
+Layer       Resource (gcell  Demand       Usage      Routed wire
+            edges x tracks)                          (sign-off, r13)
+=========== ================ ============ ========== ==================
+Metal2      344,718          36,732       10.7%      330,271 um
+Metal3      403,823          61,421       15.2%      494,037 um
+Metal4      498,560          50,180       10.1%      324,803 um
+Metal5      751,880          65,722       8.7%       415,309 um
+Total       1,998,981        214,055      10.7%      1,564,419 um
+=========== ================ ============ ========== ==================
+
+The signal nets hold 183,794 vias. No signal wire lies on Metal1, TopMetal1 or TopMetal2.
+
+The tightest window, (921.6, 676.8) to (950.4, 705.6) um, is filled to 87% of what detailed routing
+can use. It lies at the east mouth of the hub's corridor, where the wires between the hub and the
+slices of column 2 and 3 turn into the gap between those slices' SRAMs. The SRAM pin edges, which
+face the channels, come next. The detailed router finished with no violation.
