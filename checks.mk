@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/altair_bse.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci model-check function early signoff signoff-run own-checks check-overflow doc-picture
+.PHONY: ci model-check function early signoff signoff-run own-checks check-overflow doc-picture drc-full
 
 # Closed-form cases that the reference model must reproduce.
 model-check:
@@ -26,6 +26,15 @@ signoff-run: $(GDS) $(VIEWS)/altair_bse.lef
 
 own-checks: $(GDS)
 	scripts/ci_steps.sh check-layout check-overflow clock-report compare-views ir xcheck scan-shift long-runs
+
+# The kit's DRC deck with its extra rules, which a sign-off run of over 10,000 cells leaves out. It
+# takes about two hours, so it runs on demand from a copy of the configuration with them turned on.
+drc-full: $(GDS)
+	mkdir -p build/drc_full
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) | sed '1i name = "altair_bse"' \
+		> build/drc_full/altair_bse.toml
+	grep -qx 'extra_rules = true' build/drc_full/altair_bse.toml
+	signoff run build/drc_full/altair_bse.toml --only drc -j 6 --out $(SIGNOFF_OUT)/drc-full
 
 # No overflow at any global route: the first one and each incremental one after repair.
 check-overflow: $(ROUTE_ODB)
