@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/altair_bse.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci model-check function early signoff signoff-run own-checks check-overflow doc-picture drc-full
+.PHONY: ci model-check function early signoff signoff-run own-checks check-overflow doc-picture drc-full drc-latchup
 
 # Closed-form cases that the reference model must reproduce.
 model-check:
@@ -28,13 +28,20 @@ own-checks: $(GDS)
 	scripts/ci_steps.sh check-layout check-overflow clock-report compare-views ir xcheck scan-shift long-runs
 
 # The kit's DRC deck with its extra rules, which a sign-off run of over 10,000 cells leaves out. It
-# takes about two hours, so it runs on demand from a copy of the configuration with them turned on.
+# runs for over three hours, so it runs on demand from a copy of the configuration with them on.
 drc-full: $(GDS)
 	mkdir -p build/drc_full
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) | sed '1i name = "altair_bse"' \
 		> build/drc_full/altair_bse.toml
 	grep -qx 'extra_rules = true' build/drc_full/altair_bse.toml
 	signoff run build/drc_full/altair_bse.toml --only drc -j 6 --out $(SIGNOFF_OUT)/drc-full
+
+# The latch-up rules LU.c and LU.c1, which did not finish flat within the check's time-out, run here
+# tile by tile on the final GDS with the kit's own deck, twelve tiles at a time (about 20 minutes).
+drc-latchup: $(GDS)
+	$${PYTHON_EXE:?} scripts/latchup_tiles.py --gds $(GDS) \
+		--deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
+		--work $(BUILD)/latchup --jobs 12 | tee $(BUILD)/latchup.txt; exit $${PIPESTATUS[0]}
 
 # No overflow at any global route: the first one and each incremental one after repair.
 check-overflow: $(ROUTE_ODB)
