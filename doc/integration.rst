@@ -10,7 +10,9 @@ Views
 
 ``make views`` builds every hand-off view from the committed sources into ``build/flow/views/``.
 The abstract and the three timing models are also committed under ``views/``, and every sign-off
-run holds them equal to the ones just built. The table names the run that built the released set.
+run holds them equal to the ones just built. The table names the run that built the released set;
+the release run r15 rebuilt every one of them from a fresh clone, byte for byte the same but for the
+GDS header and the SPEF date line.
 
 =================================== ============================================ ========== =======
 View                                Contents                                     Mode       Run
