@@ -11,7 +11,6 @@ synthesis to the views took about 3 and the sign-off command 25.
 ::
 
    PASS  rebuilt      4 of 4 items passed, 1 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  drc          3 of 3 items passed, 1393 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS altair_bse: 30 passed; not applicable: lock, frozen, levels, faults
