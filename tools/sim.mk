@@ -36,16 +36,17 @@ xcheck:
 # LONG BENCH RUNS
 # Runs of the top-level bench too long for the sign-off's list, built by poppy's Verilator interface.
 # saturation_grid saturates every accumulator of a 256-cell grid, which gives the largest noise sum.
-# LONG_RTL may name another copy of the RTL, to see the check fail on it.
+# LONG_RTL and LONG_TB may name other copies of the RTL and the bench.
 LONG_DIR ?= $(SIM_BUILD)/long
 LONG_RTL ?= $(sort $(wildcard $(SIM_ROOT)/rtl/*.sv))
+LONG_TB ?= $(SIM_ROOT)/tb/altair_bse_tb.sv
 LONG_RUNS := saturation_grid
 
 long-runs:
 	rm -rf $(LONG_DIR) && mkdir -p $(LONG_DIR)
 	$(POPPY) verilate --binary --timing -j 8 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 		--top-module altair_bse_tb --Mdir $(LONG_DIR)/obj -o bench $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) \
-		$(LONG_RTL) $(SIM_ROOT)/tb/altair_bse_tb.sv > $(LONG_DIR)/build.log 2>&1 || { tail -20 $(LONG_DIR)/build.log; exit 1; }
+		$(LONG_RTL) $(LONG_TB) > $(LONG_DIR)/build.log 2>&1 || { tail -20 $(LONG_DIR)/build.log; exit 1; }
 	cd $(SIM_ROOT) && for run in $(LONG_RUNS); do \
 		timeout 900 $(LONG_DIR)/obj/bench +test=$$run +period_ns=8.333 > $(LONG_DIR)/$$run.log 2>&1; \
 		echo "exit $$?" >> $(LONG_DIR)/$$run.log; grep -E '^(BENCH|ERROR|exit)' $(LONG_DIR)/$$run.log | head -12; \

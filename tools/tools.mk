@@ -62,3 +62,19 @@ endef
 
 space := $(subst ,, )
 comma := ,
+
+# CHANGED REGISTERS
+# Two netlists compared register by register; $(4) lists the registers whose next state differs.
+# The checker ends with 1 when it finds differences, which is what an ECO expects here.
+# $(1) work folder, $(2) golden netlist, $(3) changed netlist, $(4) list
+define changed_registers
+rm -rf $(1) && mkdir -p $(1)/in
+cp $(2) $(1)/in/golden.v
+cp $(3) $(1)/in/changed.v
+cd $(1) && { $(EQCHECK) in/golden.v in/changed.v --top altair_bse $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) \
+	--paired --clock clk --clock ring_clk --threads $(NUM_CORES) --wall 600 --report report.json --log eqcheck.log \
+	> eqcheck.out 2>&1; echo $$? > exit_code; }
+cat $(1)/eqcheck.out
+[ "$$(cat $(1)/exit_code)" -eq 1 ]
+python3 tools/changed_registers.py $(1)/report.json $(4)
+endef
