@@ -367,10 +367,13 @@ The engine takes the shadow value within 10 cycles of ``clk`` after each
 ``ring_clk`` edge at which it is told of a change. It also takes the shadow
 once after every release of ``rst_n``, whatever happened in the ring before.
 A taken value whose two fields equal those of the last value taken changes
-nothing. The fields are compared as written, so ``D = 0`` and ``D = 1`` differ. Any other taken value is a new configuration and restarts the
-integration as below. Writing the configuration in force again therefore does
-not restart the engine, and neither does a ring reset while the defaults are
-in force.
+nothing. A dump length of zero compares equal to one, so ``D = 0`` and ``D = 1``
+written over each other change nothing. Any other taken value is a new
+configuration and restarts the integration as below. Writing the configuration
+in force again therefore does not restart the engine, and neither does a ring
+reset while the defaults are in force. Release 1.0 compared the fields as
+written, so there ``D = 0`` and ``D = 1`` differed, and writing one over the
+other restarted the integration.
 
 A taken configuration comes into force at once when no correlation has been
 accepted since the last memory clear began, for example right after a reset.

@@ -37,6 +37,12 @@ def wrap_partial(value):
     return value
 
 
+def same_config(first, second):
+    """A dump length of zero compares equal to one."""
+    return (first[0] == second[0]
+            and max(first[1], 1) == max(second[1], 1))
+
+
 def signed6(value):
     value &= 0x3F
     return value - 64 if value & 0x20 else value
@@ -59,11 +65,15 @@ class Engine:
         self.missing = 0
         self.extra = 0
         self.pending = None
+        self.last_taken = (cells, windows)
         self._apply(cells, windows)
 
     def take_config(self, cells, windows):
         if not 1 <= cells <= CELLS_MAX:
             raise ValueError("grid size out of range: %d" % cells)
+        if same_config((cells, windows), self.last_taken):
+            return
+        self.last_taken = (cells, windows)
         if self.millisecond < 0:
             # Nothing accumulated since the last clear, so the configuration
             # applies at once.
@@ -374,6 +384,52 @@ def self_check():
             if engine.accept(1 if cell == 0 else 0, 1, 1):
                 dumps_at.append(millisecond)
     expect("zero dump length", dumps_at, [39, 59, 79])
+
+    # D = 0 and D = 1 written over each other change nothing. I = 8 in
+    # cell 2 up to m = 24 and the update after it, so offset k holds
+    # 4 * min(20, 24 - k)^2 at the dump after m = 39 and 4 * (4 - k)^2 at
+    # the one after m = 59. A clear would leave nothing.
+    first_peaks = [4 * min(20, 24 - offset) ** 2 for offset in range(OFFSETS)]
+    second_peaks = [4 * max(0, 4 - offset) ** 2 for offset in range(OFFSETS)]
+    for cells, windows, written in ((4, 1, 0), (5, 0, 1)):
+        name = "D=%d over D=%d" % (written, windows)
+        engine = Engine(cells, windows)
+        dumps_at = []
+        dumps = []
+        for millisecond in range(60):
+            if millisecond == 25:
+                engine.take_config(cells, written)
+            for cell in range(cells):
+                value = 8 if (cell == 2 and millisecond < 25) else 0
+                new = engine.accept(1 if cell == 0 else 0, value, 0)
+                dumps_at.extend([millisecond] * len(new))
+                dumps.extend(new)
+        expect(name + " dumps", dumps_at, [39, 59])
+        expect(name + " pending", engine.pending, None)
+        if len(dumps) == 2:
+            expect(name + " first peaks", [word & 0xFFFFFF for word in dumps[0][:OFFSETS]], first_peaks)
+            expect(name + " first sums", [word >> 32 for word in dumps[0][:OFFSETS]], first_peaks)
+            expect(name + " second peaks", [word & 0xFFFFFF for word in dumps[1][:OFFSETS]],
+                   second_peaks)
+            expect(name + " winner", dumps[0][20], (2 << 24) | 1600)
+
+    # D = 0 over D = 2 restarts: the update after m = 29 clears the cell 1
+    # totals, and D = 0 counts as one window from the next corr_som.
+    engine = Engine(4, 2)
+    for millisecond in range(30):
+        for cell in range(4):
+            engine.accept(1 if cell == 0 else 0, 31 if cell == 1 else 0, 0)
+    engine.take_config(4, 0)
+    dumps_at = []
+    dumps = []
+    for millisecond in range(40):
+        for cell in range(4):
+            new = engine.accept(1 if cell == 0 else 0, 8 if cell == 2 else 0, 0)
+            dumps_at.extend([millisecond] * len(new))
+            dumps.extend(new)
+    expect("D=0 over D=2 dumps", dumps_at, [39])
+    if dumps:
+        expect("D=0 over D=2 words", dumps[0][:OFFSETS], [(1600 << 32) | (2 << 24) | 1600] * OFFSETS)
     expect("ring word", ring_word(256, 1), 0x1FF)
     expect("ring decode", decode_ring(ring_word(1, 1023)), (1, 1023))
 
