@@ -241,4 +241,5 @@ ci-flow: synth floorplan place check-floorplan equivalence
 clean-flow:
 	rm -rf $(BUILD)
 
+include $(ROOT)/eco/eco.mk
 include $(ROOT)/checks.mk

@@ -16,30 +16,40 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
 
 ci:
-	scripts/ci_steps.sh model-check function long-runs synth floorplan place check-floorplan equivalence early
+	scripts/ci_steps.sh model-check function eco-function long-runs synth floorplan place check-floorplan equivalence early
 
 # FULL SIGN-OFF
-# Rebuilds the block to GDS and its views, runs the sign-off command, then the project's own checks
-# of what the command does not measure.
-signoff-run: $(GDS) $(VIEWS)/altair_bse.lef
+# Rebuilds release 1.0 to GDS from the frozen sources and signs it off, then builds the ECO of
+# release 1.1 on its routed database, signs that off, and runs the project's own checks of what the
+# command does not measure on the ECO's layout, netlist and patched sources.
+signoff-run: $(GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 12
 
 own-checks: $(GDS)
 	scripts/ci_steps.sh check-layout check-overflow clock-report compare-views ir xcheck scan-shift long-runs
 
 # The kit's DRC deck with its extra rules, which a sign-off run of over 10,000 cells leaves out. It
-# runs for over three hours, so it runs on demand from a copy of the configuration with them on.
-drc-full: $(GDS)
+# runs for over three hours, so it runs on demand from copies of a configuration with them on.
+# DRC_CONFIG picks the release; the default is release 1.1.
+DRC_CONFIG ?= $(ECO_CONFIG)
+DRC_NAME = $(basename $(notdir $(DRC_CONFIG)))
+
+drc-full: $(GDS) $(ECO_GDS)
 	mkdir -p build/drc_full
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) | sed '1i name = "altair_bse"' \
-		> build/drc_full/altair_bse.toml
-	grep -qx 'extra_rules = true' build/drc_full/altair_bse.toml
-	signoff run build/drc_full/altair_bse.toml --only drc -j 6 --out $(SIGNOFF_OUT)/drc-full
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/altair_bse.block.toml > build/drc_full/altair_bse.block.toml
+	grep -qx 'extra_rules = true' build/drc_full/altair_bse.block.toml
+	sed 's|"signoff/altair_bse.block.toml"|"build/drc_full/altair_bse.block.toml"|' $(DRC_CONFIG) \
+		| sed '1i name = "$(DRC_NAME)"' > build/drc_full/$(DRC_NAME).toml
+	grep -q '"build/drc_full/altair_bse.block.toml"' build/drc_full/$(DRC_NAME).toml
+	signoff run build/drc_full/$(DRC_NAME).toml --only drc -j 6 --out $(SIGNOFF_OUT)/drc-full
 
 # The latch-up rules LU.c and LU.c1, which did not finish flat within the check's time-out, run here
-# tile by tile on the final GDS with the kit's own deck, twelve tiles at a time (about 20 minutes).
-drc-latchup: $(GDS)
-	$${PYTHON_EXE:?} scripts/latchup_tiles.py --gds $(GDS) \
+# tile by tile with the kit's own deck, twelve tiles at a time (about 20 minutes). DRC_GDS picks the
+# layout; the default is release 1.1's.
+DRC_GDS ?= $(ECO_GDS)
+
+drc-latchup: $(GDS) $(ECO_GDS)
+	$${PYTHON_EXE:?} scripts/latchup_tiles.py --gds $(DRC_GDS) \
 		--deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
 		--work $(BUILD)/latchup --jobs 12 | tee $(BUILD)/latchup.txt; exit $${PIPESTATUS[0]}
 
@@ -48,7 +58,7 @@ check-overflow: $(ROUTE_ODB)
 	python3 scripts/check_overflow.py $(BUILD)/logs/ihp-sg13g2/altair_bse/base/5_1_grt.log
 
 signoff:
-	scripts/ci_steps.sh signoff-run own-checks
+	scripts/ci_steps.sh signoff-run eco-signoff-run eco-own-checks
 
 # README PICTURE
 doc/layout.png: $(ROUTE_ODB) flow/picture.tcl
