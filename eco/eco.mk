@@ -163,7 +163,7 @@ eco-long-runs: $(ECO_SRC)/.patched
 
 eco-own-checks: $(ECO_GDS)
 	scripts/ci_steps.sh eco-check-layout eco-check-overflow eco-clock-report eco-compare-views eco-ir eco-xcheck \
-		eco-scan-shift eco-long-runs
+		eco-scan-shift eco-long-runs eco-equivalence
 
 # PICTURE
 # The area around the new cells, which are highlighted, for the run record.

@@ -63,4 +63,4 @@ built = "build/eco/views/altair_bse_*.lib"
 # the config run see the clear and restart that release 1.0 made there.
 [[fault]]
 patch = "eco/faults/release_1_0_rtl.patch"
-fails = "bench:test=config"
+fails = "bench:run/test=config"
