@@ -211,3 +211,37 @@ the RTL and on faulty copies of it.
 Checked and found sound: the four-slot schedule at 1, 2 and 256 cells, the 7-cycle bound, the
 widths (see the plan), the SRAM read margin, the port budgets, pin counts per edge, scan shift at
 20 MHz, and the throughput figure of exactly 4.0 cycles per cell.
+
+Release 1.1
+-----------
+
+The change of release 1.1 was read against the specification in the same way before the ECO was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With ``D = 1`` in force, host software writes the default ``D = 0``. Release 1.0 compares the
+       taken fields as written, so it clears both memories and restarts the integration, and up to
+       40 ms of integration are lost although the dump length has not changed.
+     - medium
+     - A taken dump length of zero compares equal to one (``eco/rtl.patch``): the register that
+       holds the last value taken keeps ``D = 0`` as 1. Any other change still restarts. Made as a
+       functional ECO on release 1.0's routed database (run r16).
+     - ``config`` (part ``dump_length_zero``: ``D = 0`` over ``D = 1``, ``D = 1`` over ``D = 0``, a
+       ring reset to the defaults over ``D = 0``, and the restarts ``D = 0`` over ``D = 2`` and
+       ``D = 3`` over ``D = 2``), ``make model-check``
+   * - E2
+     - Release 1.0's ``ties`` run writes ``D = 0`` over ``D = 1`` on the same grid and expects a
+       clear. On the patched RTL it fails although the RTL follows the new rule.
+     - low
+     - The step also grows the grid from 4 to 5 cells, so it is still a clear, and the expected
+       winner is unchanged.
+     - ``ties``

@@ -5,32 +5,52 @@ Altair-BSE is delivered as one flat hard macro, ``altair_bse``, in IHP SG13G2. T
 what the chip must provide and what it receives. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the plan with its derivations is ``doc/plan.rst``.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the configuration: a taken dump length of zero compares equal to
+one, so writing ``D = 0`` over ``D = 1``, or the reverse, no longer restarts the integration
+(``doc/interface.rst``). It was made as a functional ECO on release 1.0's routed layout. For the
+chip nothing else changes:
+
+- The ports, pins, pin order, outline, keep-out, supply straps and clock tree are those of release
+  1.0; sign-off's frozen check holds them and every placed cell to release 1.0's final layout.
+- 28 cells were removed and 36 added, all among the configuration registers, from x = 71 to 162 um
+  and y = 873 to 915 um near the block's west edge (``runs/r16_eco_release_1_1.rst``). 109 nets
+  were rerouted, 103 of them because their pins changed.
+- The abstract differs from release 1.0's in its first line only. Of the three timing models, one
+  arc value at the slow corner moved by 0.08 ps; the typical and fast models differ in their first
+  line only.
+- Setup, hold, IR drop, DRC and LVS are as in release 1.0 (``doc/timing.rst``).
+
+Release 1.0's views stay at its commit, ``cdec811``, and ``make views`` still rebuilds them from the
+frozen sources.
+
 Views
 -----
 
-``make views`` builds every hand-off view from the committed sources into ``build/flow/views/``.
-The abstract and the three timing models are also committed under ``views/``, and every sign-off
-run holds them equal to the ones just built. The table names the run that built the released set;
-the release run r15 rebuilt every one of them from a fresh clone, byte for byte the same but for the
-GDS header and the SPEF date line.
+``make eco-views`` builds every hand-off view of release 1.1 into ``build/eco/views/``, from the
+ECO's layout; ``make views`` builds release 1.0's into ``build/flow/views/``. Release 1.1's abstract
+and three timing models are committed under ``views/``, and every sign-off run of the ECO holds them
+equal to the ones just built. The table names the run that built the released set.
 
 =================================== ============================================ ========== =======
 View                                Contents                                     Mode       Run
 =================================== ============================================ ========== =======
-``altair_bse.gds``                  layout, merged with the kit's cells and      all        r13
+``altair_bse.gds``                  layout, merged with the kit's cells and      all        r16
                                     SRAMs
-``altair_bse.lef``                  abstract: outline, pins, obstructions on     all        r13
+``altair_bse.lef``                  abstract: outline, pins, obstructions on     all        r16
                                     Metal1 to TopMetal1 except the keep-out
-``altair_bse_slow_1p08V_125C.lib``  timing model, 1.08 V 125 C, maximum RC       both       r13
-``altair_bse_typ_1p20V_25C.lib``    timing model, 1.20 V 25 C, nominal RC        both       r13
-``altair_bse_fast_1p32V_m40C.lib``  timing model, 1.32 V -40 C, minimum RC       both       r13
-``altair_bse.v``                    final netlist with the nine scan chains      all        r13
-``altair_bse.def``                  final layout                                 all        r13
-``altair_bse_rcmax.spef``           parasitics, maximum RC (slow corner)         all        r13
-``altair_bse_rcnom.spef``           parasitics, nominal RC (typical corner)      all        r13
-``altair_bse_rcmin.spef``           parasitics, minimum RC (fast corner)         all        r13
-``altair_bse_func_CORNER.sdc``      functional constraints resolved at CORNER    ``func``   r13
-``altair_bse_shift_CORNER.sdc``     shift constraints resolved at CORNER         ``shift``  r13
+``altair_bse_slow_1p08V_125C.lib``  timing model, 1.08 V 125 C, maximum RC       both       r16
+``altair_bse_typ_1p20V_25C.lib``    timing model, 1.20 V 25 C, nominal RC        both       r16
+``altair_bse_fast_1p32V_m40C.lib``  timing model, 1.32 V -40 C, minimum RC       both       r16
+``altair_bse.v``                    final netlist with the nine scan chains      all        r16
+``altair_bse.def``                  final layout                                 all        r16
+``altair_bse_rcmax.spef``           parasitics, maximum RC (slow corner)         all        r16
+``altair_bse_rcnom.spef``           parasitics, nominal RC (typical corner)      all        r16
+``altair_bse_rcmin.spef``           parasitics, minimum RC (fast corner)         all        r16
+``altair_bse_func_CORNER.sdc``      functional constraints resolved at CORNER    ``func``   r16
+``altair_bse_shift_CORNER.sdc``     shift constraints resolved at CORNER         ``shift``  r16
 =================================== ============================================ ========== =======
 
 - The SPEF files come from one extraction with the kit's rules, with every capacitance scaled by

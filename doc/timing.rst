@@ -8,6 +8,14 @@ the layout afresh and times each mode at each corner in a session of its own, wi
 and nets. The slow corner is timed with maximum RC and the fast corner with minimum RC, with every
 capacitance 12% above or below the nominal extraction.
 
+Release 1.1's ECO (run r16) left every figure below as it was, to the last digit given, except
+where noted. Its new cones sit among the configuration registers, far from the worst paths. At the
+slow corner, without OCV, the ECO script's own first look gave ``u_config_sync.config_taken`` 5.29 ns
+of setup slack and 0.72 ns of hold slack. The clock report differs only in the typical corner's
+mean insertion (1.099 ns against 1.098 ns), and the flow's IR drop on VSS fell from 0.351% to
+0.346%. Release 1.1's timing models lie within 0.054 ns of its flat layout at every port, as release
+1.0's did.
+
 Every path into or out of an SRAM is timed with the kit's SRAM Liberty models, whose setup, hold
 and clock-to-output figures we could not check against silicon or a transistor-level run. Figures
 on those paths are estimates.

@@ -47,7 +47,8 @@ most twelve runs, so each of them also runs as the second part of a related run:
 with ``short_last_ms``, ``reset_compute`` with ``reset_update_phase``, ``config`` with
 ``config_alignment``, ``reset_ring`` with ``ring_coding`` and ``framing`` with ``event_counts``.
 Each still runs alone by its name. The twelve sign-off runs take about 6.5 s together in Verilator.
-All pass on the frozen RTL, and the workload gives 4.0 cycles per cell.
+All pass on the frozen RTL, and the workload gives 4.0 cycles per cell. Release 1.1 adds two parts
+(below).
 
 The directed cases check hand-derived values as well as the bench's scoreboard, and each was seen
 to fail on a copy of the RTL with the fault it targets (run r12). The earlier runs all passed on the
@@ -57,16 +58,53 @@ copy whose toggle reference follows the inverse of the synchronizer during reset
 ``make model-check`` runs the reference model's closed-form cases, including the same five points,
 in CI.
 
+Release 1.1
+-----------
+
+Release 1.1 compares a taken dump length of zero as one. Its bench is the frozen bench with
+``eco/tb.patch`` applied, which ``make`` does in a copy under ``build/eco/src`` together with the RTL
+patch. The patched bench's own reference compares ``D = 0`` as ``D = 1``, and two parts are added
+inside existing runs, so there are still twelve:
+
+========================== ==========================================================================
+Part (run)                 What it covers
+========================== ==========================================================================
+``dump_length_zero``       ``D = 0`` over ``D = 2`` and ``D = 3`` over ``D = 2`` restart (``corr_ready``
+(``config``)               low while the update waits, the ``corr_som`` taken after a clear of 512
+                           cycles or more, the next dump at m = 39 or 79, words of the new period
+                           only); ``D = 0`` over ``D = 1``, ``D = 1`` over ``D = 0`` and a ring reset to
+                           the defaults over ``N = 256, D = 0`` change nothing (``corr_ready`` high,
+                           the ``corr_som`` taken at once, dumps after m = 39 and 59 on schedule, each
+                           word derived by hand)
+``noise_sum``              twelve saturated cells with ``D`` = 328, so every offset's noise sum is
+(``saturation``)           ``0x0BFFFFF4``, the only sum in the sign-off's runs with bits 26 and 27 set
+========================== ==========================================================================
+
+The ``ties`` run wrote ``D = 0`` over ``D = 1`` on the same grid and expected a clear; its step now
+also grows the grid from 4 to 5 cells, so it is still a clear. ``make model-check`` has the three
+cases of the change in closed form.
+
+The patched bench fails on release 1.0's RTL: in the ``config`` run, ``D = 0`` over ``D = 1`` sees
+``corr_ready`` low right after the update, two dumps where three are due at m = 39, and its
+``corr_som`` waiting 516 cycles, and ``D = 1`` over ``D = 0`` fails the same way. The restarts pass on
+both. The ECO's sign-off plants this as a fault (``eco/faults/release_1_0_rtl.patch``), so every
+whole run of it shows the failure again.
+
 Results
 -------
 
 - Coverage: 100% of lines (419) and of branches (151). One exclusion is listed in
   ``signoff/altair_bse.toml``: the ``scan_mode`` arm of the reset bypass, which the bench holds low
   and the scan shift simulation runs.
-- Mutants: 29 of 30 over all modules and 20 of 20 in control logic. The survivor,
+- Mutants, release 1.0: 29 of 30 over all modules and 20 of 20 in control logic. The survivor,
   ``u_config_sync.copied_after_reset`` stuck at 0, only drops the forced copy after ``rst_n`` when
   the shadow holds raw zero, whose meaning (``N = 1``, ``D = 1``) equals the engine's reset values.
   No port shows it, and the prover did not decide it in time.
+- Release 1.1, on the patched RTL and bench (run r16): coverage 100% of lines (419) and of branches
+  (151), mutants 30 of 30 and 20 of 20. The prover now shows that ``copied_after_reset`` stuck at 0
+  changes no output, so it is replaced in the draw. The draw's new survivor, bit 27 of offset 2's
+  noise sum stuck at 0, is what the ``noise_sum`` part catches. A second draw (``--seed 2``, not part
+  of the sign-off) caught 27 of 30 and 19 of 20; its survivors are listed below.
 - ``make xcheck``: no control output is unknown after reset, with the ring released first and with
   ``rst_n`` released first. It was seen to fail on a copy of the RTL without the reset of
   ``res_last`` and on one whose memory clear skipped the accumulator rows.
@@ -81,9 +119,18 @@ Weaknesses
 ----------
 
 - The largest noise sum, every accumulator of a 256-cell grid saturated, is only in the run
-  ``saturation_grid`` (about 6.7 million cycles), which is too long for the sign-off's runs. Those
-  reach sums of about 2^25, so a fault in sum bits 26 to 31 passes the sign-off's bench, gate-level
-  and mutant checks. ``make long-runs`` runs it on the RTL alone, in CI and among the own checks.
+  ``saturation_grid`` (about 6.7 million cycles), which is too long for the sign-off's runs. In
+  release 1.0 those reach sums of about 2^25, so a fault in sum bits 26 to 31 passes the sign-off's
+  bench, gate-level and mutant checks; release 1.1's ``noise_sum`` reaches bits 26 and 27, and bits
+  28 to 31 stay open. ``make long-runs`` runs it on the RTL alone, in CI and among the own checks.
+- The second mutant draw of release 1.1 (``--seed 2``) leaves four survivors that no better test
+  answers yet: ``u_config_sync.taken_grid_last`` without its reset, the first stage of the reset
+  synchronizer stuck at 1 (see the next point), the first stage of the configuration toggle's
+  synchronizer inverted, and ``u_config_sync.copied`` inverted. The first and third may have no
+  effect at the ports, since the engine takes the shadow after every ``rst_n``; that is not shown.
+- The cases of release 1.1 check dumps to the millisecond and the first word's deadline, not the
+  scan's exact cycle. The check that nothing was cleared reads ``corr_ready`` high while the engine
+  is idle with nothing pending, which the specification implies but does not state.
 - The release latency of ``rst_n`` is checked only against the window of 512 to 600 cycles, so a
   one-stage reset synchronizer would pass.
 - The bench keeps ``corr_som`` out of the ten cycles after the ``ring_clk`` edge that tells the

@@ -13,3 +13,17 @@ altair_bse,setup_slack_ns,0.498516
 altair_bse,synth_cells,19774
 altair_bse,timed_endpoints,18064
 altair_bse,wire_length_um,1.56442e+06
+altair_bse_eco,bench_cycles_per_cell,4
+altair_bse_eco,cell_area_um2,406701
+altair_bse_eco,core_area_um2,3.46351e+06
+altair_bse_eco,die_area_um2,3.54502e+06
+altair_bse_eco,excepted_endpoints,82
+altair_bse_eco,exceptions,11
+altair_bse_eco,hold_slack_ns,0.059326
+altair_bse_eco,max_delays_ns,8.333
+altair_bse_eco,period_ns,8.333
+altair_bse_eco,power_mw,76.6539
+altair_bse_eco,setup_slack_ns,0.498516
+altair_bse_eco,synth_cells,20005
+altair_bse_eco,timed_endpoints,18064
+altair_bse_eco,wire_length_um,1.56521e+06

@@ -8,41 +8,59 @@ hard macro in IHP SG13G2 at 120 MHz with eight 512x64 SRAMs.
 
 ![Routed block](doc/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `cdec811`. In a fresh clone of it, `make signoff` rebuilt the block from the
-RTL to GDS and its views and gave **SIGNOFF PASS**, the release run (`signoff run
-signoff/altair_bse.toml --release`) gave **SIGNOFF PASS** with 31 checks and nothing pending, and
-the project's own checks passed, 8 of 8 (run r15, `runs/r15_release_1_0.rst`). The released
-abstract and timing models are in `views/`; `doc/integration.rst` lists every view.
+Release 1.1 changes one rule of the configuration: a taken dump length of zero compares equal to
+one, so writing `D = 0` while `D = 1` is in force, or the reverse, no longer clears the memories
+and restarts the integration (`doc/interface.rst`). Nothing else at the ports changes. The change
+was made as a functional ECO on release 1.0's routed layout, which `make` still rebuilds from the
+frozen RTL and scripts:
 
-What is signed off: the RTL against the specification (bench on RTL and netlists, coverage,
-mutants), equivalence, crossings, setup and hold in both modes at the slow, typical and fast
-corners with extracted parasitics and 5% OCV, electrical rules, placement, routing, antennas, the
-grid and static IR drop, DRC with the kit's main rules and LVS, the throughput and outline goals, and
-the released views against a rebuild. The project's own checks cover the floorplan and scan
-targets, the keep-out in the abstract and the GDS, global-route overflow, the clock tree, the timing
-models against the flat layout, the flow's IR drop, a four-state reset simulation, a shift through
-every scan chain and the longest bench runs.
+- `eco/rtl.patch` and `eco/tb.patch` are applied to a copy of the sources in `build/eco/src`, and
+  the copy is resynthesized with the same script.
+- A register-by-register comparison of the two netlists finds the registers whose next state
+  changed (`config_taken` and `previous[8]` of the configuration crossing). Their new fan-in cones
+  replace the old ones in a copy of release 1.0's final database: 28 cells out, 36 in, placed with
+  every other cell locked, routed incrementally without overflow, filled, and written out with the
+  same final report, GDS merge and views (`make eco-layout eco-views`, `flow/eco.tcl`).
+- `signoff/altair_bse_eco.toml` signs it off with the same locked limits, a `[frozen]` table that
+  holds ports, pins, pin order, outline, placement and clock tree to release 1.0's layout with only
+  the 28 removed cells excepted, and goals on the cells added, removed and moved and the nets
+  rerouted.
+
+The ECO's sign-off gave **SIGNOFF PASS** with 32 checks, release 1.0's configuration on the same
+build gave **SIGNOFF PASS** with 30, the own checks on the ECO passed 8 of 8, and the equivalence
+check proved the ECO's netlist equal to the patched RTL (run r16, `runs/r16_eco_release_1_1.rst`). The released abstract and timing models in `views/` are release
+1.1's; for the chip nothing changes but their first lines and one slow-corner arc value (0.08 ps),
+as `doc/integration.rst` says. Release 1.0's views stay at its commit.
+
+What is signed off: for both releases, the RTL against the specification (bench on RTL and
+netlists, coverage, mutants), equivalence, crossings, setup and hold in both modes at the slow,
+typical and fast corners with extracted parasitics and 5% OCV, electrical rules, placement,
+routing, antennas, the grid and static IR drop, DRC with the kit's main rules and LVS, the
+throughput and outline goals; for release 1.1 also the frozen layout, the ECO's goals, the planted
+fault (the patched bench fails on release 1.0's RTL) and the released views against a rebuild.
+The project's own checks cover the floorplan and scan targets, the keep-out in the abstract and the
+GDS, global-route overflow, the clock tree, the timing models against the flat layout, the flow's
+IR drop, a four-state reset simulation, a shift through every scan chain and the longest bench
+runs, on the ECO's layout, netlist and patched sources.
 
 What is not, or only in part:
 
 - The kit's extra DRC rules are left out of every sign-off run, as the release bar does above
-  10,000 cells. The full deck last ran on the layout of commit `cdec811` (run r14, `make drc-full`,
-  3 hours 6 minutes): every main and extra rule that finished found 0 markers, but the two latch-up
-  rules LU.c and LU.c1 did not finish within the check's 180-minute time-out, so the check ended in
-  error. The same two rules then ran tile by tile with the kit's deck
-  (`make drc-latchup`, 63 tiles) and found 0 markers. That is the project's own stand-in, not a
-  sign-off pass.
+  10,000 cells. The full deck last ran on release 1.0's layout (run r14, `make drc-full`, 3 hours
+  6 minutes): every main and extra rule that finished found 0 markers, but the two latch-up rules
+  LU.c and LU.c1 did not finish within the check's 180-minute time-out, so the check ended in
+  error. The same two rules then ran tile by tile with the kit's deck (`make drc-latchup`, 63
+  tiles) and found 0 markers. That is the project's own stand-in, not a sign-off pass. Neither has
+  run on release 1.1's layout, whose changes lie in one area of about 90 x 40 um.
 - The kit's density rules are not run. The block has no metal fill, which the chip adds.
-- One mutant survives: `u_config_sync.copied_after_reset` stuck at 0. It has no effect at the
-  ports, since the copy it guards equals the reset values.
-- Scan capture is not simulated. `make scan-shift` shifts through every chain of the final netlist
-  without cell delays.
-- The largest noise sum (every accumulator saturated) runs only on the RTL (`make long-runs`), not
-  on the netlists, since it is too long for the sign-off's list of bench runs.
-- Writing `D = 0` while `D = 1` is in force restarts the integration as specified, but no bench run
-  does it.
+- A second mutant draw on release 1.1 (`--seed 2`, not part of the sign-off) leaves four survivors
+  that no better test answers yet (`doc/verification.rst`). The sign-off's draw has none.
+- Scan capture is not simulated. `make eco-scan-shift` shifts through every chain of the final
+  netlist without cell delays.
+- The largest noise sum (every accumulator saturated) runs only on the RTL (`make eco-long-runs`),
+  not on the netlists. The sign-off's runs reach noise-sum bits 26 and 27 but not 28 to 31.
 - Every figure that rests on an SRAM path uses the kit's SRAM Liberty models, so it is an estimate.
 - The timing models read outputs on `clk` up to 54 ps pessimistic and `ring_out` up to 47 ps
   optimistic against the flat layout (`doc/timing.rst`).
@@ -50,31 +68,39 @@ What is not, or only in part:
   must keep its own spacing from them (`doc/integration.rst`).
 - The hub strip is 112.64 um wide, not the 150 um first planned (`doc/plan.rst`).
 
+## Release 1.0
+
+Release 1.0 is commit `cdec811`, signed off in a fresh clone (run r15, `runs/r15_release_1_0.rst`).
+It compared the configuration's fields as written. `make signoff` rebuilds it from the frozen
+sources and signs it off with `signoff/altair_bse.toml` before it builds the ECO.
+
 ## Targets and results
 
-Figures come from run r13 (`runs/r13_views_per_corner.rst`), the whole sign-off on commit
-`06a8515`, unless another run is named. The release run r15 gave the same figures. SRAM timing and power rest on the kit's SRAM Liberty
-models, so those figures are estimates of the memories' behaviour.
+Figures are release 1.1's, from run r16 (`runs/r16_eco_release_1_1.rst`), the whole sign-off of the
+ECO, unless another run is named. Release 1.0's figures (run r13, r15) are the same but where the
+table says otherwise. SRAM timing and power rest on the kit's SRAM Liberty models, so those figures
+are estimates of the memories' behaviour.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Compute clock 120 MHz at 1.08 V, 125 C, 5% OCV, setup uncertainty 250 ps | setup slack +0.499 ns | r13 |
-| Hold, uncertainty 50 ps, slow and fast corners | hold slack +0.059 ns (fast), +0.159 ns (slow) | r13 |
-| Ring clock and scan shift at 20 MHz | shift setup +7.317 ns, hold +0.059 ns | r13 |
-| Correlation inputs 3.75 ns outside, west edge | met in `func`; pins on the west edge | r13 |
-| Result outputs 3.3 ns outside, south edge | met in `func`; pins on the south edge below the hub | r13 |
-| Ring ports 20 ns, west half of the north edge | met; pins on the west half of the north edge | r13 |
-| Throughput at most 4.0 cycles per cell | 4.0 | r13 |
+| Compute clock 120 MHz at 1.08 V, 125 C, 5% OCV, setup uncertainty 250 ps | setup slack +0.499 ns | r16 |
+| Hold, uncertainty 50 ps, slow and fast corners | hold slack +0.059 ns (fast), +0.159 ns (slow) | r16 |
+| Ring clock and scan shift at 20 MHz | shift setup +7.317 ns, hold +0.059 ns | r16 |
+| Correlation inputs 3.75 ns outside, west edge | met in `func`; pins on the west edge | r16 |
+| Result outputs 3.3 ns outside, south edge | met in `func`; pins on the south edge below the hub | r16 |
+| Ring ports 20 ns, west half of the north edge | met; pins on the west half of the north edge | r16 |
+| Throughput at most 4.0 cycles per cell | 4.0 | r16 |
 | Full scan and clock gating | 3,347 scan flops on 9 chains, 16 clock gates | r10 |
 | Outline about 1.3:1 at 46% starting utilization | 2146.08 x 1651.86 um (1.30:1), 45.96% | r09 |
-| Outline fixed at RTL freeze, die at most 3,545,100 um2 | 3,545,024 um2 | r13 |
-| Keep-out, northeast, 1/5 width x 1/4 height | nothing of ours in the layout or the abstract | r13 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing above Metal5 but the grid, nothing on TopMetal2 | r13 |
-| Static IR drop at most 3% per rail | 0.062% (sign-off, workload), 0.378% (flow, vectorless) | r13 |
-| No global-route overflow at any stage | 0 in every global route | r13 |
-| DRC and LVS | 0 markers with the main rules, LVS clean | r13 |
-| About 30,000 cells (an estimate; 40,000 planned in the limits) | 19,774 synthesized, 22,922 placed, with 20 lanes | r13 |
+| Outline fixed at RTL freeze, die at most 3,545,100 um2 | 3,545,024 um2 | r16 |
+| Keep-out, northeast, 1/5 width x 1/4 height | nothing of ours in the layout or the abstract | r16 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing above Metal5 but the grid, nothing on TopMetal2 | r16 |
+| Static IR drop at most 3% per rail | 0.062% (sign-off, workload), 0.378% (flow, vectorless) | r16 |
+| No global-route overflow at any stage | 0 in every global route, the ECO's incremental one too | r16 |
+| DRC and LVS | 0 markers with the main rules, LVS clean | r16 |
+| About 30,000 cells (an estimate; 40,000 planned in the limits) | 20,005 synthesized (19,774 for release 1.0), 22,930 placed, with 20 lanes | r16 |
 | Dump lanes, 20 planned | 20 | r01 |
+| ECO: only its own cells change (goals set from the patch) | 36 added, 28 removed, 0 moved, 109 nets rerouted; frozen check passed | r16 |
 
 ## RTL freeze and outline
 
@@ -92,9 +118,10 @@ core 2125.92 x 1629.18 um, with the keep-out in its northeast corner. `doc/plan.
 | `flow/` | floorplan, power grid, scan, clock tree, routing and view scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks |
 | `tools/` | synthesis script and the commands of the team's tools; see `tools/README.rst` |
-| `signoff/` | sign-off configuration, locked limits and the list of open items (`signoff/pending`) |
-| `doc/` | plan, interface specification, design review, verification, integration notes, timing and congestion note |
-| `views/` | the released abstract and timing models, generated by `make views` |
+| `eco/` | release 1.1's RTL and bench patches, its design file, the planted fault and the ECO's make include |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO (release 1.1), the block settings both share, locked limits and the list of open items (`signoff/pending`) |
+| `doc/` | plan, interface specification, design review, verification, integration notes, timing and congestion note, pictures |
+| `views/` | release 1.1's abstract and timing models, generated by `make eco-views` |
 | `runs/` | run table (`runs/runs.csv`) and records of the runs that decided something |
 
 ## Tools needed
@@ -108,17 +135,20 @@ core 2125.92 x 1629.18 um, with the keep-out in its northeast corner. `doc/plan.
 ## Use
 
 ```
-make ci          # the test command: model checks; lock, design, bench, coverage and mutants;
-                 # long bench runs; flow to placement; floorplan and scan check; equivalence;
-                 # early sign-off of the constraints
-make gds views   # the block to GDS and its hand-off views in build/flow/views
-make release-views  # copies the abstract and timing models into views/ for a release
-make signoff     # everything to GDS, the sign-off command, then the project's own checks
-make drc-full    # the kit's DRC deck with its extra rules (over three hours)
+make ci          # the test command: model checks; lock, design, bench, coverage and mutants of
+                 # both releases; long bench runs; flow to placement; floorplan and scan check;
+                 # equivalence; early sign-off of the constraints
+make gds views   # release 1.0 from the frozen sources to GDS and its views in build/flow/views
+make eco-layout eco-views  # the ECO on release 1.0's layout, and release 1.1's views in build/eco/views
+make eco-release-views     # copies release 1.1's abstract and timing models into views/
+make signoff     # release 1.0 and its sign-off, the ECO and its sign-off, then the own checks on the ECO
+make drc-full    # the kit's DRC deck with its extra rules on release 1.1 (over three hours)
 make drc-latchup # the latch-up rules LU.c and LU.c1 tile by tile (about 20 minutes)
 ```
 
-The project's own checks cover what the sign-off command does not measure:
+The project's own checks cover what the sign-off command does not measure. Each has a target for
+release 1.0 (`check-layout`, ...) and one for the ECO (`eco-check-layout`, ...); `make signoff`
+runs the ECO's.
 
 | Target | Check |
 |---|---|
@@ -130,6 +160,7 @@ The project's own checks cover what the sign-off command does not measure:
 | `xcheck` | a four-state simulation in which no control output is unknown after reset |
 | `scan-shift` | a shift through every scan chain of the final netlist |
 | `long-runs` | bench runs too long for the sign-off's list: every accumulator saturated, the largest noise sum |
+| `eco-equivalence` | the ECO's final netlist against the patched RTL |
 
 `build/` may be a link to a folder on a cache disk. A stage is redone when the content of its
 inputs changes.
