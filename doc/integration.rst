@@ -32,7 +32,9 @@ Views
 ``make eco-views`` builds every hand-off view of release 1.1 into ``build/eco/views/``, from the
 ECO's layout; ``make views`` builds release 1.0's into ``build/flow/views/``. Release 1.1's abstract
 and three timing models are committed under ``views/``, and every sign-off run of the ECO holds them
-equal to the ones just built. The table names the run that built the released set.
+equal to the ones just built. The table names the run that built the released set; the release run
+r17 rebuilt every one of them from a fresh clone, byte for byte the same but for the GDS header and
+the SPEF date line.
 
 =================================== ============================================ ========== =======
 View                                Contents                                     Mode       Run

@@ -124,10 +124,14 @@ Weaknesses
   bench, gate-level and mutant checks; release 1.1's ``noise_sum`` reaches bits 26 and 27, and bits
   28 to 31 stay open. ``make long-runs`` runs it on the RTL alone, in CI and among the own checks.
 - The second mutant draw of release 1.1 (``--seed 2``) leaves four survivors that no better test
-  answers yet: ``u_config_sync.taken_grid_last`` without its reset, the first stage of the reset
+  answers: ``u_config_sync.taken_grid_last`` without its reset, the first stage of the reset
   synchronizer stuck at 1 (see the next point), the first stage of the configuration toggle's
-  synchronizer inverted, and ``u_config_sync.copied`` inverted. The first and third may have no
-  effect at the ports, since the engine takes the shadow after every ``rst_n``; that is not shown.
+  synchronizer inverted, and ``u_config_sync.copied`` inverted. Reading the RTL suggests why none
+  shows at the ports, though no proof or run shows it: the engine takes the shadow in the first
+  cycle after every ``rst_n``, so the reset value of ``taken_grid_last`` is never used; an inverted
+  first stage inverts the synchronized toggle, whose every change is still a change; and an
+  inverted ``copied`` takes a new configuration one ``clk`` cycle later, within the 10 cycles that
+  the specification allows.
 - The cases of release 1.1 check dumps to the millisecond and the first word's deadline, not the
   scan's exact cycle. The check that nothing was cleared reads ``corr_ready`` high while the engine
   is idle with nothing pending, which the specification implies but does not state.

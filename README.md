@@ -28,9 +28,13 @@ frozen RTL and scripts:
   the 28 removed cells excepted, and goals on the cells added, removed and moved and the nets
   rerouted.
 
-The ECO's sign-off gave **SIGNOFF PASS** with 32 checks, release 1.0's configuration on the same
-build gave **SIGNOFF PASS** with 30, the own checks on the ECO passed 8 of 8, and the equivalence
-check proved the ECO's netlist equal to the patched RTL (run r16, `runs/r16_eco_release_1_1.rst`). The released abstract and timing models in `views/` are release
+Release 1.1 is commit `bdcaf7d`. In a fresh clone of it, `make signoff` rebuilt release 1.0 and
+signed it off (**SIGNOFF PASS**, 30 checks), built the ECO and signed it off (**SIGNOFF PASS**, 33
+checks with the lock, the frozen layout, the ECO's goals and the planted fault), and the own checks
+on the ECO passed 9 of 9. The release run (`signoff run signoff/altair_bse_eco.toml --release`) then
+gave **SIGNOFF PASS** with 33 checks and nothing pending (run r17, `runs/r17_release_1_1.rst`). The
+ECO itself, its cones and its figures before and after are in run r16
+(`runs/r16_eco_release_1_1.rst`). The released abstract and timing models in `views/` are release
 1.1's; for the chip nothing changes but their first lines and one slow-corner arc value (0.08 ps),
 as `doc/integration.rst` says. Release 1.0's views stay at its commit.
 
@@ -77,8 +81,8 @@ sources and signs it off with `signoff/altair_bse.toml` before it builds the ECO
 ## Targets and results
 
 Figures are release 1.1's, from run r16 (`runs/r16_eco_release_1_1.rst`), the whole sign-off of the
-ECO, unless another run is named. Release 1.0's figures (run r13, r15) are the same but where the
-table says otherwise. SRAM timing and power rest on the kit's SRAM Liberty models, so those figures
+ECO, unless another run is named; the release run r17 gave the same figures. Release 1.0's figures
+(runs r13 and r15) are the same but where the table says otherwise. SRAM timing and power rest on the kit's SRAM Liberty models, so those figures
 are estimates of the memories' behaviour.
 
 | Target (specification) | Measured | Run |
