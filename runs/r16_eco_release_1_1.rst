@@ -192,7 +192,8 @@ and 0.72 ns of hold slack.
 Not checked
 -----------
 
-- The kit's extra DRC rules and density were not run on the ECO's layout; ``make drc-full`` and
-  ``make drc-latchup`` now take release 1.1's GDS by default.
+- The kit's extra DRC rules and density were not run on the ECO's layout in this run. ``make
+  drc-full`` and ``make drc-latchup`` now take release 1.1's GDS by default; the latch-up rules
+  later ran tile by tile on it with 0 markers (run r18).
 - A second mutant draw (``--seed 2``) caught 27 of 30 and 19 of 20; its survivors are listed in
   ``doc/verification.rst``.

@@ -13,3 +13,4 @@ r15,cdec811,release,0.499,0.000,0.059,0,0,406627,19774,r15_release_1_0.rst
 r14,cdec811,drc-full,,,,,0,,,r14_full_drc_deck.rst
 r16,7da7025,eco-signoff,0.499,0.000,0.059,0,0,406701,20005,r16_eco_release_1_1.rst
 r17,bdcaf7d,release,0.499,0.000,0.059,0,0,406701,20005,r17_release_1_1.rst
+r18,ef85fd7,drc-latchup,,,,,0,,,r18_latchup_release_1_1.rst

@@ -56,8 +56,9 @@ What is not, or only in part:
   6 minutes): every main and extra rule that finished found 0 markers, but the two latch-up rules
   LU.c and LU.c1 did not finish within the check's 180-minute time-out, so the check ended in
   error. The same two rules then ran tile by tile with the kit's deck (`make drc-latchup`, 63
-  tiles) and found 0 markers. That is the project's own stand-in, not a sign-off pass. Neither has
-  run on release 1.1's layout, whose changes lie in one area of about 90 x 40 um.
+  tiles) and found 0 markers, on release 1.0's layout and again on release 1.1's (run r18). That
+  is the project's own stand-in, not a sign-off pass. The full deck has not run on release 1.1's
+  layout, whose changes lie in one area of about 90 x 40 um.
 - The kit's density rules are not run. The block has no metal fill, which the chip adds.
 - A second mutant draw on release 1.1 (`--seed 2`, not part of the sign-off) leaves four survivors
   that no better test answers yet (`doc/verification.rst`). The sign-off's draw has none.
