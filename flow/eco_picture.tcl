@@ -5,13 +5,15 @@ read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_def $::env(PICTURE_DEF)
 
 # NEW CELLS
-# The area around the ECO's cells, with the new cells highlighted and the fill hidden.
+# The area around the ECO's cells, or PICTURE_AREA in microns, with the new cells highlighted and the
+# fill hidden.
+set prefix [expr {[info exists ::env(PICTURE_PREFIX)] ? $::env(PICTURE_PREFIX) : "eco_"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]]} continue
+  if {![string match $prefix* [$inst getName]]} continue
   set box [$inst getBBox]
   lappend xs [$box xMin] [$box xMax]
   lappend ys [$box yMin] [$box yMax]
@@ -24,9 +26,12 @@ set area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu)}] \
   [expr {([tcl::mathfunc::min {*}$ys] - $margin) / double($dbu)}] \
   [expr {([tcl::mathfunc::max {*}$xs] + $margin) / double($dbu)}] \
   [expr {([tcl::mathfunc::max {*}$ys] + $margin) / double($dbu)}]]
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+}
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/Metal1" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-select -type Inst -name eco_* -highlight 0
+select -type Inst -name $prefix* -highlight 0
 save_image -area $area -resolution 0.08 $::env(PICTURE_PNG)
 puts "eco_picture: area $area"
