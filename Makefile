@@ -8,6 +8,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/sim.mk
+include $(ROOT)/tools/power.mk
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -242,4 +243,6 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include $(ROOT)/eco/eco.mk
+include $(ROOT)/eco/eco_1_2.mk
 include $(ROOT)/checks.mk
+include $(ROOT)/tools/lockstep.mk
