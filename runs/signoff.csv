@@ -13,6 +13,20 @@ altair_bse,setup_slack_ns,0.498516
 altair_bse,synth_cells,19774
 altair_bse,timed_endpoints,18064
 altair_bse,wire_length_um,1.56442e+06
+altair_bse_1_2,bench_cycles_per_cell,4
+altair_bse_1_2,cell_area_um2,408140
+altair_bse_1_2,core_area_um2,3.46351e+06
+altair_bse_1_2,die_area_um2,3.54502e+06
+altair_bse_1_2,excepted_endpoints,82
+altair_bse_1_2,exceptions,11
+altair_bse_1_2,hold_slack_ns,0.058653
+altair_bse_1_2,max_delays_ns,8.333
+altair_bse_1_2,period_ns,8.333
+altair_bse_1_2,power_mw,47.8782
+altair_bse_1_2,setup_slack_ns,0.487631
+altair_bse_1_2,synth_cells,19807
+altair_bse_1_2,timed_endpoints,18064
+altair_bse_1_2,wire_length_um,1.58683e+06
 altair_bse_eco,bench_cycles_per_cell,4
 altair_bse_eco,cell_area_um2,406701
 altair_bse_eco,core_area_um2,3.46351e+06
