@@ -245,3 +245,68 @@ written.
      - The step also grows the grid from 4 to 5 cells, so it is still a clear, and the expected
        winner is unchanged.
      - ``ties``
+
+Release 1.2
+-----------
+
+The plan for release 1.2 (per-macro enables, see the plan's Memory enables) was read against
+release 1.1's RTL and ECO scripts before the ECO was written. The RTL changed after the freeze
+because of run r17's power report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The changed endpoints are the macros' ``A_MEN`` pins and the clock gates' enables, but the
+       netlist comparison stopped on anything but a register's data input and the cone script
+       traced only from ``D``. A widened script would name its first fanout buffer
+       ``eco_fanout_0`` again, which release 1.1's database already holds.
+     - high
+     - The comparison lists clock-gate enables and ``A_MEN``, ``A_WEN`` and ``A_REN``; the cone
+       script takes them as endpoints, and release 1.2's cells and nets are named ``p12_*`` in
+       letters, digits and underscores. Release 1.1's path in the scripts is unchanged.
+     - The 1.2 ECO log (16 changed points, run r19); release 1.1 rebuilt with the new scripts: its
+       edits, cone summary, final DEF and database equal run r17's byte for byte
+   * - P2
+     - A cone copied from the synthesized netlist has no buffers, and a gate placed at the mean of
+       three sequencer inputs and one ``A_MEN`` load lands far from its pin, with up to 110 fF of
+       wire against the 0.595 ns transition that ``A_MEN`` allows. A later buffering step would
+       break a cell goal set from the cones alone.
+     - high
+     - The gate that drives each ``A_MEN`` starts at its pin; leaves take the nearest net of their
+       signal's buffer tree with room, far signals come over strong feed buffers, and new nets that
+       the start places make long get a buffer at their driver. All these buffers are counted
+       before the run and enter the goals; every other cell is locked while the new ones are
+       placed.
+     - 1.2 sign-off ``electrical``, ``slack`` and ``goals`` (run r20); each ``A_MEN`` driver lies
+       within 34 um of its pin; picture ``doc/eco_1_2_cells.png``
+   * - P3
+     - A lockstep check that compares ``scan_out`` fails on a correct netlist, since the layout
+       drives it from each chain's last flop and 960 of those flops hold stale words by design.
+     - medium
+     - The lockstep check compares every functional output and leaves out ``scan_out``.
+     - ``make lockstep``, ``make lockstep-netlist`` on the final netlist (``scan_out`` differed in
+       198,374 cycles, every other port in none), ``make lockstep-faults``
+   * - P4
+     - A power goal equal to the access-count estimate (about 50.9 mW) has no margin and misses
+       the data pins' power, the ``A_WEN`` and ``A_REN`` charges on macros left off, the new cells
+       and the typical corner's energies.
+     - medium
+     - ``scripts/power_estimate.py`` starts from release 1.1's per-instance power at the power
+       check's corner, scales only the macros' clock-pin power by the new ``A_MEN`` duty and adds
+       the new charges: 52.11 mW. The goal is 53.2 mW, 2% over it.
+     - 1.2 sign-off ``goals`` (run r20)
+
+Checked and found sound in the review and kept as stated: no stale word reaches a written word
+for any lane, the split lane 2 included; the overlap of two milliseconds and the one-cell grid;
+discarded windows occur only after a reset or restart that clears the memories; the clear and the
+dump scan keep all eight macros; ``stage[1]`` and ``stage[7]`` mark the two accumulator accesses
+while the offset and discard bits are held, so no register is needed; ``A_MEN`` setup and hold
+with the macros clocked early. The locked bench's ``saturation`` run fails on the lane-2 fault and
+its ``workload`` run on the next-cell fault; the lockstep check fails on both.

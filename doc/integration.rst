@@ -5,6 +5,27 @@ Altair-BSE is delivered as one flat hard macro, ``altair_bse``, in IHP SG13G2. T
 what the chip must provide and what it receives. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the plan with its derivations is ``doc/plan.rst``.
 
+Release 1.2
+-----------
+
+Release 1.2 enables each SRAM only for the accesses that need it, which cuts the block's power at
+the workload from 76.65 mW to 47.88 mW (typical corner, sign-off's power check, runs r16 and r20).
+It was made as a power ECO on release 1.1's routed layout. For the chip nothing at the ports
+changes, and neither does the interface specification:
+
+- The ports, pins, pin order, outline, keep-out, supply straps and clock tree are those of release
+  1.1; sign-off's frozen check holds them and every placed cell to release 1.1's final layout.
+- 3 cells were removed and 156 added, in the four slices' channels beside the macros' pin edges
+  and in the sequencer's area (``runs/r20_eco_release_1_2.rst``). 262 nets were rerouted.
+- The supply current falls with the power, so the static IR drop falls from 0.062% to 0.060% of
+  the supply (0.724 mV) with the same feed points. The chip's grid may count on the lower current
+  but needs no change.
+- Setup slack at the slow corner is +0.488 ns (+0.499 ns before, on the same path), hold slack
+  +0.059 ns. The clock insertion at the registers moved by at most 3 ps.
+- The abstract differs from release 1.1's in its first line only. The three timing models were
+  written afresh from the ECO's layout; their port constraints and delays moved by a few
+  picoseconds (``doc/timing.rst``).
+
 Release 1.1
 -----------
 
@@ -23,36 +44,35 @@ chip nothing else changes:
   line only.
 - Setup, hold, IR drop, DRC and LVS are as in release 1.0 (``doc/timing.rst``).
 
-Release 1.0's views stay at its commit, ``cdec811``, and ``make views`` still rebuilds them from the
-frozen sources.
+Release 1.0's views stay at its commit, ``cdec811``, and release 1.1's at ``bdcaf7d``. ``make views``
+and ``make eco-views`` still rebuild them from the frozen sources.
 
 Views
 -----
 
-``make eco-views`` builds every hand-off view of release 1.1 into ``build/eco/views/``, from the
-ECO's layout; ``make views`` builds release 1.0's into ``build/flow/views/``. Release 1.1's abstract
-and three timing models are committed under ``views/``, and every sign-off run of the ECO holds them
-equal to the ones just built. The table names the run that built the released set; the release run
-r17 rebuilt every one of them from a fresh clone, byte for byte the same but for the GDS header and
-the SPEF date line.
+``make p12-views`` builds every hand-off view of release 1.2 into ``build/eco_1_2/views/``, from the
+power ECO's layout; ``make eco-views`` builds release 1.1's into ``build/eco/views/`` and ``make
+views`` release 1.0's into ``build/flow/views/``. Release 1.2's abstract and three timing models are
+committed under ``views/``, and every sign-off run of release 1.2 holds them equal to the ones just
+built. The table names the run that built the released set.
 
 =================================== ============================================ ========== =======
 View                                Contents                                     Mode       Run
 =================================== ============================================ ========== =======
-``altair_bse.gds``                  layout, merged with the kit's cells and      all        r16
+``altair_bse.gds``                  layout, merged with the kit's cells and      all        r20
                                     SRAMs
-``altair_bse.lef``                  abstract: outline, pins, obstructions on     all        r16
+``altair_bse.lef``                  abstract: outline, pins, obstructions on     all        r20
                                     Metal1 to TopMetal1 except the keep-out
-``altair_bse_slow_1p08V_125C.lib``  timing model, 1.08 V 125 C, maximum RC       both       r16
-``altair_bse_typ_1p20V_25C.lib``    timing model, 1.20 V 25 C, nominal RC        both       r16
-``altair_bse_fast_1p32V_m40C.lib``  timing model, 1.32 V -40 C, minimum RC       both       r16
-``altair_bse.v``                    final netlist with the nine scan chains      all        r16
-``altair_bse.def``                  final layout                                 all        r16
-``altair_bse_rcmax.spef``           parasitics, maximum RC (slow corner)         all        r16
-``altair_bse_rcnom.spef``           parasitics, nominal RC (typical corner)      all        r16
-``altair_bse_rcmin.spef``           parasitics, minimum RC (fast corner)         all        r16
-``altair_bse_func_CORNER.sdc``      functional constraints resolved at CORNER    ``func``   r16
-``altair_bse_shift_CORNER.sdc``     shift constraints resolved at CORNER         ``shift``  r16
+``altair_bse_slow_1p08V_125C.lib``  timing model, 1.08 V 125 C, maximum RC       both       r20
+``altair_bse_typ_1p20V_25C.lib``    timing model, 1.20 V 25 C, nominal RC        both       r20
+``altair_bse_fast_1p32V_m40C.lib``  timing model, 1.32 V -40 C, minimum RC       both       r20
+``altair_bse.v``                    final netlist with the nine scan chains      all        r20
+``altair_bse.def``                  final layout                                 all        r20
+``altair_bse_rcmax.spef``           parasitics, maximum RC (slow corner)         all        r20
+``altair_bse_rcnom.spef``           parasitics, nominal RC (typical corner)      all        r20
+``altair_bse_rcmin.spef``           parasitics, minimum RC (fast corner)         all        r20
+``altair_bse_func_CORNER.sdc``      functional constraints resolved at CORNER    ``func``   r20
+``altair_bse_shift_CORNER.sdc``     shift constraints resolved at CORNER         ``shift``  r20
 =================================== ============================================ ========== =======
 
 - The SPEF files come from one extraction with the kit's rules, with every capacitance scaled by
@@ -110,7 +130,7 @@ The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps, 2
 pairs of one VDD and one VSS strap 12.5 um apart, every 75.6 um. East of the keep-out's west edge they stop 1.6 um below
 it. The chip feeds them from horizontal TopMetal2 straps with a via array at each crossing.
 
-The static IR-drop figure in ``README.md`` assumes that the chip's TopMetal2 straps cross the block
+The static IR-drop figure in ``README.md`` (0.060% in release 1.2, at 47.88 mW) assumes that the chip's TopMetal2 straps cross the block
 every 151.2 um for each net, with VDD and VSS straps interleaved 75.6 um apart, and that each
 crossing is an ideal source. It counts only the drop inside the block. The chip's own grid adds its
 drop on top, so the chip must keep its share within the 3% budget and place its straps no wider

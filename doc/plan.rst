@@ -121,6 +121,55 @@ With a grid of one cell, the next correlation would read the row that the previo
 written. The sequencer then leaves one group empty, so a one-cell grid runs at eight cycles per
 cell.
 
+Memory enables
+--------------
+
+Release 1.2 gives each macro its own ``A_MEN``. The partial reads and writes, the memory clear
+and the dump scan enable all eight macros as before. An accumulator access needs only the words of
+the cell's closing offset, so it enables only the macros that hold them:
+
+=============================== ======================= =======================
+Closing offset in slice ``p``   Low macro ``2p``        High macro ``2p+1``
+=============================== ======================= =======================
+lane 0 or 1                     enabled                 off
+lane 2 (split field)            enabled                 enabled
+lane 3 or 4                     off                     enabled
+other slice, or discarded       off                     off
+=============================== ======================= =======================
+
+The accumulator read is at the macros while ``stage[1]`` is set and the write while ``stage[7]`` is
+set. In those cycles ``read_offset`` and ``read_discard``, and ``write_offset`` and
+``write_discard``, still hold the cell's own descriptor, because the next cell is issued no earlier
+than ``stage[3]`` and its descriptor reaches the write copy at the end of that cell's ``stage[3]``.
+No register is added. ``A_WEN`` and ``A_REN`` stay shared: with ``A_MEN`` low the macro model
+charges 0.35 to 2.1 pJ for them, about 0.3 mW over the eight macros at the workload, which does not
+pay for sixteen more enable cones.
+
+A cell that closes in slice ``p`` makes 16 partial accesses and 2 accumulator accesses in each
+enabled macro, so 18 accesses per cell for lanes 0, 1, 3 and 4 and 20 for lane 2, against 32
+before. Each of the twenty offsets closes equally often, so the mean is 16 + 2 x 1.2 = 18.4 over a
+run of whole periods; with the discarded first milliseconds the workload gives 17.92 (the lockstep
+check, run r19).
+
+The read registers of a slice capture the accumulator row (while ``lane_load`` is set) and its hold
+registers load (with ``hold_load``) only when one of its macros was read. Elsewhere the read
+registers keep the partial row and the hold registers their last words.
+
+A read register whose macro was not read holds a stale word. None reaches a written word, a dump
+lane or an output:
+
+- Lanes 0 and 1 (low macro read and written). The write to the low macro takes fields 0 and 1 and
+  bits 15:0 of field 2, all from ``low_read``. The stale high half is never written.
+- Lanes 3 and 4 (high macro). The write to the high macro takes fields 3 and 4 and bits 23:16 of
+  field 2, all from ``high_read``.
+- Lane 2 (both macros). Both halves are read and both are written.
+- A slice with no closing offset, or a discarded window. Neither macro is written, so the stale
+  read and hold registers go nowhere. A discarded window added nothing in release 1.1 either, so
+  its words stay as they were.
+- Dump lanes load only during the dump scan, which reads all eight macros, and the partial lanes
+  load from the partial row, which every cell reads from all eight macros. The closing partial and
+  the results come from those lanes alone.
+
 Dump
 ----
 
@@ -311,6 +360,12 @@ The core starts 10.08 um from the west and east die edges and 11.34 um from the 
 edges. ``flow/floorplan.py`` holds the core size as frozen, and the starting utilization on it is
 45.96% by our definition. A later RTL change needs a reason from a report, a review or a failing
 test.
+
+Two changes came after the freeze, each as an ECO on the routed database with a patch in
+``eco/``. Release 1.1 takes a dump length of zero as one when it compares configurations, after
+the second review of the plan. Release 1.2 gives each macro its own enable (see Memory enables)
+because run r17's power report gave the eight macros 59.5 of the block's 76.7 mW at the workload,
+nearly all of it in the clock edges of accesses that read or write words no one uses.
 
 Power grid
 ----------

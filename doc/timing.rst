@@ -16,6 +16,16 @@ mean insertion (1.099 ns against 1.098 ns), and the flow's IR drop on VSS fell f
 0.346%. Release 1.1's timing models lie within 0.054 ns of its flat layout at every port, as release
 1.0's did.
 
+Release 1.2's power ECO (run r20) added 156 cells in the slices' channels and the sequencer's area
+and rerouted 262 nets. Setup at the slow corner fell to +0.488 ns on the same worst path (below), and
+hold to +0.158 ns (slow), +0.103 ns (typical) and +0.059 ns (fast); every other figure in the slack
+table moved by under 2 ps. The new ``A_MEN`` paths have +1.852 ns of setup at the slow corner and
++0.345 ns of hold at the fast one, with the macros clocked early as before. The clock report's
+insertion ranges moved by at most 3 ps (slow 1.668 to 1.772 ns, mean 1.725 ns, skew 0.103 ns), and
+the SRAMs are still 0.392 ns ahead of the mean. Release 1.2's timing models lie within 0.054 ns of
+its flat layout at every port. The flow's own vectorless IR drop rose from 0.378% to 0.389% on VDD
+with the new cells; sign-off's, at the workload's lower power, fell from 0.062% to 0.060%.
+
 Every path into or out of an SRAM is timed with the kit's SRAM Liberty models, whose setup, hold
 and clock-to-output figures we could not check against silicon or a transistor-level run. Figures
 on those paths are estimates.

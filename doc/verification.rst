@@ -90,6 +90,56 @@ The patched bench fails on release 1.0's RTL: in the ``config`` run, ``D = 0`` o
 both. The ECO's sign-off plants this as a fault (``eco/faults/release_1_0_rtl.patch``), so every
 whole run of it shows the failure again.
 
+Release 1.2
+-----------
+
+Release 1.2 enables each macro only for the accesses that need it and changes nothing at the
+ports, so its bench is release 1.1's, locked with ``tb/``, ``eco/tb.patch`` and ``tests/cases/``,
+with no patch of its own. The locked bench passes on the patched RTL in all twelve runs and fails
+on both faults planted in ``eco/rtl_1_2.patch``: lane 2 enabling only its low macro fails its
+``saturation`` run, and write enables decoded from the next cell's offset fail its ``workload`` run.
+Both are ``[[fault]]`` entries of ``signoff/altair_bse_1_2.toml``.
+
+What the locked bench cannot see is which macros an access enables, so a lockstep check of our own
+(``verif/lockstep_tb.sv``) runs release 1.1's RTL, with its modules renamed, beside release 1.2's
+RTL or final netlist on one stimulus:
+
+========================== ==========================================================================
+Scenario                   What it covers
+========================== ==========================================================================
+``workload``               the workload vectors as the bench drives them: 25,600 cells, 4 dumps
+``random_grids``           six grids (1 and 2 cells among them) with random ``D``, input stalls,
+                           short milliseconds, extra cells and a slow receiver; one grid puts a
+                           strong signal on a lane-2 offset
+``restart``                two new configurations over the ring, one in mid-integration and one
+                           while a dump's words are held back
+``result_stall``           ``res_ready`` held low until the next scan must wait
+``reset_mid_run``          ``rst_n`` with cells in the pipeline, and again during a waiting stream
+========================== ==========================================================================
+
+Every output but ``scan_out`` is compared in every cycle (the layout drives ``scan_out`` from each
+chain's last flop, which toggles in functional mode while the RTL ties it low). The words of all
+eight macros are compared at every dump and at the end of each scenario, and each macro's enables
+in each cell are counted against the count that release 1.1's cell descriptors give: 2 for the
+partial accesses, 2 more where the cell's closing offset lies in that macro and the window is not
+discarded. A scenario that compares nothing fails.
+
+- ``make lockstep`` (RTL against RTL, CI and own checks): 41,355 cells, 0 mismatches, 17.79 macro
+  accesses per cell against 32.0 (17.92 on the workload alone, whose 471,040 accesses are 237,568
+  reads and 233,472 writes as planned), about 6 s. Seeds 2 to 9 pass too.
+- ``make lockstep-netlist`` (the ECO's final netlist, cells from Liberty without delays, own
+  checks): 0 mismatches, 17.79 accesses per cell; ``scan_out`` differed from the RTL's in 198,374
+  cycles, which is why it is left out.
+- ``make lockstep-faults``: the lane-2 fault fails 6,194 enable counts, 1 memory word and 165 port
+  cycles; the next-cell fault fails 407 enable counts, 170 memory words and 79,419 port cycles. In
+  the workload alone the lane-2 fault shows only in the enable counts, since no accumulator there
+  outgrows 16 bits.
+- The sign-off's mutant draw on release 1.2 leaves one survivor, which the bars allow:
+  ``read_accumulator`` stuck at 0 in slice 2's high-macro enable, which enables that macro for
+  accumulator reads it does not need. No port or word shows it, so the locked bench cannot catch
+  it; the lockstep check does, in the first cell of the workload, with the mutant applied by hand
+  to a copy of the patched RTL. The sign-off does not count the lockstep check among its benches.
+
 Results
 -------
 
@@ -105,6 +155,10 @@ Results
   changes no output, so it is replaced in the draw. The draw's new survivor, bit 27 of offset 2's
   noise sum stuck at 0, is what the ``noise_sum`` part catches. A second draw (``--seed 2``, not part
   of the sign-off) caught 27 of 30 and 19 of 20; its survivors are listed below.
+- Release 1.2, on the patched RTL and the locked bench (run r20): coverage 100% of lines and of
+  branches, with the same exclusion; mutants 30 of 30 and 19 of 20, the survivor above. Seven
+  drawn mutants were set aside by the command's rule, since they change only a RAM's idle pins or
+  unused reads, and redrawn.
 - ``make xcheck``: no control output is unknown after reset, with the ring released first and with
   ``rst_n`` released first. It was seen to fail on a copy of the RTL without the reset of
   ``res_last`` and on one whose memory clear skipped the accumulator rows.

@@ -8,6 +8,79 @@ hard macro in IHP SG13G2 at 120 MHz with eight 512x64 SRAMs.
 
 ![Routed block](doc/layout.png)
 
+## Release 1.2
+
+Release 1.2 cuts the block's power at the workload from 76.65 mW to 47.88 mW. Each SRAM now has its
+own enable: an accumulator read or write enables only the macros that hold the cell's closing
+offset (the low macro for lanes 0 and 1, the high one for 3 and 4, both for lane 2) and none for a
+discarded window, while partial accesses, the clear and the dump scan still enable all eight. The
+macros make 17.9 accesses per cell in place of 32, and the read and hold registers of the slices
+that an accumulator read leaves out keep their clocks gated. Nothing changes at the ports, in the
+interface specification or in the reference model (`doc/plan.rst`, Memory enables). The change was
+made as a power ECO on release 1.1's routed layout:
+
+- `eco/rtl_1_2.patch` is applied on top of release 1.1's patches to a copy of the sources in
+  `build/eco_1_2/src`, which is resynthesized with the same script. The bench is release 1.1's,
+  locked.
+- The netlist comparison finds 16 changed points, the eight `A_MEN` pins and the enables of the
+  eight read and hold clock gates. `flow/eco_cones.py` copies their cones for each slice beside
+  them, takes each signal from the nearest point of its existing buffer tree, and plans buffers for
+  signals whose trees do not come near and for long new nets: 156 cells in, 3 out, placed with
+  every other cell locked, routed incrementally without overflow (`make p12-layout p12-views`).
+- `signoff/altair_bse_1_2.toml` signs it off with the same locked limits, a `[frozen]` table that
+  holds ports, pins, pin order, outline, placement and clock tree to release 1.1's layout with only
+  the 3 removed cells excepted, and goals on the cells added, removed and moved, the nets rerouted
+  and the workload power, set before the layout run (53.2 mW from an estimate of 52.11 mW).
+- A lockstep simulation of release 1.1's RTL against release 1.2's RTL and final netlist compares
+  every functional output in every cycle, the words of all eight macros at every dump and each
+  macro's enables per cell (`make lockstep lockstep-netlist`); it fails on both planted faults
+  (`make lockstep-faults`).
+
+In the working tree the sign-off of release 1.2 passed every check but `rebuilt`, which compared
+release 1.1's committed views because the run began before release 1.2's were copied; run on its
+own afterwards it passed (run r20, `runs/r20_eco_release_1_2.rst`). Setup slack is +0.488 ns
+(+0.499 ns before), hold slack +0.059 ns, IR drop 0.060%, DRC 0 with the main rules, LVS clean.
+Run r19 records the first layouts and the one goal set again after them. The release commit and
+its release run are recorded in `runs/`.
+
+What is signed off: for every release, the RTL against the specification (bench on RTL and
+netlists, coverage, mutants), equivalence, crossings, setup and hold in both modes at the slow,
+typical and fast corners with extracted parasitics and 5% OCV, electrical rules, placement,
+routing, antennas, the grid, workload power and static IR drop, DRC with the kit's main rules and
+LVS, the throughput and outline goals; for releases 1.1 and 1.2 also the frozen layout, the ECO's
+goals, the planted faults and the released views against a rebuild. The project's own checks cover
+the floorplan and scan targets, the keep-out in the abstract and the GDS, global-route overflow,
+the clock tree, the timing models against the flat layout, the flow's IR drop, a four-state reset
+simulation, a shift through every scan chain, the longest bench runs and the ECO's netlist against
+its patched RTL, on each ECO's layout, netlist and patched sources, and for release 1.2 the lockstep
+check.
+
+What is not, or only in part:
+
+- The kit's extra DRC rules are left out of every sign-off run, as the release bar does above
+  10,000 cells. The full deck last ran on release 1.0's layout (run r14, `make drc-full`, 3 hours
+  6 minutes): every main and extra rule that finished found 0 markers, but the two latch-up rules
+  LU.c and LU.c1 did not finish within the check's 180-minute time-out, so the check ended in
+  error. The same two rules then ran tile by tile with the kit's deck (`make drc-latchup`, 63
+  tiles) and found 0 markers on release 1.0's and release 1.1's layouts (run r18). That is the
+  project's own stand-in, not a sign-off pass. Neither has run on release 1.2's layout.
+- The kit's density rules are not run. The block has no metal fill, which the chip adds.
+- The sign-off's mutant draw on release 1.2 leaves one survivor, an extra high-macro enable that no
+  port or memory word shows; only the lockstep check's enable count catches it, and that check is
+  not among the sign-off's benches. A second draw on release 1.1 (`--seed 2`) left four survivors
+  that no better test answers yet (`doc/verification.rst`).
+- Scan capture is not simulated. `make p12-scan-shift` shifts through every chain of the final
+  netlist without cell delays.
+- The largest noise sum (every accumulator saturated) runs only on the RTL (`make p12-long-runs`),
+  not on the netlists. The sign-off's runs reach noise-sum bits 26 and 27 but not 28 to 31.
+- Every figure that rests on an SRAM path uses the kit's SRAM Liberty models, so it is an estimate;
+  so are the memories' share of the power, and the power figure leaves glitches out.
+- The timing models read outputs on `clk` up to 54 ps pessimistic and `ring_out` up to 47 ps
+  optimistic against the flat layout (`doc/timing.rst`).
+- The block's shapes run up to the keep-out's edges (fill cell N-well 0.145 um away), so the chip
+  must keep its own spacing from them (`doc/integration.rst`).
+- The hub strip is 112.64 um wide, not the 150 um first planned (`doc/plan.rst`).
+
 ## Release 1.1
 
 Release 1.1 changes one rule of the configuration: a taken dump length of zero compares equal to
@@ -34,44 +107,8 @@ checks with the lock, the frozen layout, the ECO's goals and the planted fault),
 on the ECO passed 9 of 9. The release run (`signoff run signoff/altair_bse_eco.toml --release`) then
 gave **SIGNOFF PASS** with 33 checks and nothing pending (run r17, `runs/r17_release_1_1.rst`). The
 ECO itself, its cones and its figures before and after are in run r16
-(`runs/r16_eco_release_1_1.rst`). The released abstract and timing models in `views/` are release
-1.1's; for the chip nothing changes but their first lines and one slow-corner arc value (0.08 ps),
-as `doc/integration.rst` says. Release 1.0's views stay at its commit.
-
-What is signed off: for both releases, the RTL against the specification (bench on RTL and
-netlists, coverage, mutants), equivalence, crossings, setup and hold in both modes at the slow,
-typical and fast corners with extracted parasitics and 5% OCV, electrical rules, placement,
-routing, antennas, the grid and static IR drop, DRC with the kit's main rules and LVS, the
-throughput and outline goals; for release 1.1 also the frozen layout, the ECO's goals, the planted
-fault (the patched bench fails on release 1.0's RTL) and the released views against a rebuild.
-The project's own checks cover the floorplan and scan targets, the keep-out in the abstract and the
-GDS, global-route overflow, the clock tree, the timing models against the flat layout, the flow's
-IR drop, a four-state reset simulation, a shift through every scan chain and the longest bench
-runs, on the ECO's layout, netlist and patched sources.
-
-What is not, or only in part:
-
-- The kit's extra DRC rules are left out of every sign-off run, as the release bar does above
-  10,000 cells. The full deck last ran on release 1.0's layout (run r14, `make drc-full`, 3 hours
-  6 minutes): every main and extra rule that finished found 0 markers, but the two latch-up rules
-  LU.c and LU.c1 did not finish within the check's 180-minute time-out, so the check ended in
-  error. The same two rules then ran tile by tile with the kit's deck (`make drc-latchup`, 63
-  tiles) and found 0 markers, on release 1.0's layout and again on release 1.1's (run r18). That
-  is the project's own stand-in, not a sign-off pass. The full deck has not run on release 1.1's
-  layout, whose changes lie in one area of about 90 x 40 um.
-- The kit's density rules are not run. The block has no metal fill, which the chip adds.
-- A second mutant draw on release 1.1 (`--seed 2`, not part of the sign-off) leaves four survivors
-  that no better test answers yet (`doc/verification.rst`). The sign-off's draw has none.
-- Scan capture is not simulated. `make eco-scan-shift` shifts through every chain of the final
-  netlist without cell delays.
-- The largest noise sum (every accumulator saturated) runs only on the RTL (`make eco-long-runs`),
-  not on the netlists. The sign-off's runs reach noise-sum bits 26 and 27 but not 28 to 31.
-- Every figure that rests on an SRAM path uses the kit's SRAM Liberty models, so it is an estimate.
-- The timing models read outputs on `clk` up to 54 ps pessimistic and `ring_out` up to 47 ps
-  optimistic against the flat layout (`doc/timing.rst`).
-- The block's shapes run up to the keep-out's edges (fill cell N-well 0.145 um away), so the chip
-  must keep its own spacing from them (`doc/integration.rst`).
-- The hub strip is 112.64 um wide, not the 150 um first planned (`doc/plan.rst`).
+(`runs/r16_eco_release_1_1.rst`). Release 1.1's abstract and timing models stay at its commit; for the chip they differed from
+release 1.0's only in their first lines and one slow-corner arc value (0.08 ps).
 
 ## Release 1.0
 
@@ -81,31 +118,33 @@ sources and signs it off with `signoff/altair_bse.toml` before it builds the ECO
 
 ## Targets and results
 
-Figures are release 1.1's, from run r16 (`runs/r16_eco_release_1_1.rst`), the whole sign-off of the
-ECO, unless another run is named; the release run r17 gave the same figures. Release 1.0's figures
-(runs r13 and r15) are the same but where the table says otherwise. SRAM timing and power rest on the kit's SRAM Liberty models, so those figures
-are estimates of the memories' behaviour.
+Figures are release 1.2's, from run r20 (`runs/r20_eco_release_1_2.rst`), the whole sign-off of the
+power ECO, unless another run is named. Release 1.1's (run r16) and release 1.0's (runs r13 and
+r15) are the same but where the table says otherwise. SRAM timing and power rest on the kit's SRAM
+Liberty models, so those figures are estimates of the memories' behaviour.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Compute clock 120 MHz at 1.08 V, 125 C, 5% OCV, setup uncertainty 250 ps | setup slack +0.499 ns | r16 |
-| Hold, uncertainty 50 ps, slow and fast corners | hold slack +0.059 ns (fast), +0.159 ns (slow) | r16 |
-| Ring clock and scan shift at 20 MHz | shift setup +7.317 ns, hold +0.059 ns | r16 |
-| Correlation inputs 3.75 ns outside, west edge | met in `func`; pins on the west edge | r16 |
-| Result outputs 3.3 ns outside, south edge | met in `func`; pins on the south edge below the hub | r16 |
-| Ring ports 20 ns, west half of the north edge | met; pins on the west half of the north edge | r16 |
-| Throughput at most 4.0 cycles per cell | 4.0 | r16 |
+| Compute clock 120 MHz at 1.08 V, 125 C, 5% OCV, setup uncertainty 250 ps | setup slack +0.488 ns (+0.499 ns in releases 1.0 and 1.1) | r20 |
+| Hold, uncertainty 50 ps, slow and fast corners | hold slack +0.059 ns (fast), +0.158 ns (slow) | r20 |
+| Ring clock and scan shift at 20 MHz | shift setup +7.316 ns, hold +0.059 ns | r20 |
+| Correlation inputs 3.75 ns outside, west edge | met in `func`; pins on the west edge | r20 |
+| Result outputs 3.3 ns outside, south edge | met in `func`; pins on the south edge below the hub | r20 |
+| Ring ports 20 ns, west half of the north edge | met; pins on the west half of the north edge | r20 |
+| Throughput at most 4.0 cycles per cell | 4.0 | r20 |
 | Full scan and clock gating | 3,347 scan flops on 9 chains, 16 clock gates | r10 |
 | Outline about 1.3:1 at 46% starting utilization | 2146.08 x 1651.86 um (1.30:1), 45.96% | r09 |
-| Outline fixed at RTL freeze, die at most 3,545,100 um2 | 3,545,024 um2 | r16 |
-| Keep-out, northeast, 1/5 width x 1/4 height | nothing of ours in the layout or the abstract | r16 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing above Metal5 but the grid, nothing on TopMetal2 | r16 |
-| Static IR drop at most 3% per rail | 0.062% (sign-off, workload), 0.378% (flow, vectorless) | r16 |
-| No global-route overflow at any stage | 0 in every global route, the ECO's incremental one too | r16 |
-| DRC and LVS | 0 markers with the main rules, LVS clean | r16 |
-| About 30,000 cells (an estimate; 40,000 planned in the limits) | 20,005 synthesized (19,774 for release 1.0), 22,930 placed, with 20 lanes | r16 |
+| Outline fixed at RTL freeze, die at most 3,545,100 um2 | 3,545,024 um2 | r20 |
+| Keep-out, northeast, 1/5 width x 1/4 height | nothing of ours in the layout or the abstract | r20 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing above Metal5 but the grid, nothing on TopMetal2 | r20 |
+| Static IR drop at most 3% per rail | 0.060% (sign-off, workload) | r20 |
+| Workload power (release 1.2: at most 55 mW, goal 53.2 mW set before the run) | 47.88 mW (76.65 mW in release 1.1), typical corner | r20 |
+| No global-route overflow at any stage | 0 in every global route, the ECOs' incremental ones too | r20 |
+| DRC and LVS | 0 markers with the main rules, LVS clean | r20 |
+| About 30,000 cells (an estimate; 40,000 planned in the limits) | 19,807 synthesized (20,005 for release 1.1, 19,774 for 1.0), 23,083 placed, with 20 lanes | r20 |
 | Dump lanes, 20 planned | 20 | r01 |
-| ECO: only its own cells change (goals set from the patch) | 36 added, 28 removed, 0 moved, 109 nets rerouted; frozen check passed | r16 |
+| Release 1.1 ECO: only its own cells change | 36 added, 28 removed, 0 moved, 109 nets rerouted; frozen check passed | r16 |
+| Release 1.2 ECO: only its own cells change (goals set before the run) | 156 added, 3 removed, 0 moved, 262 nets rerouted (at most 327); frozen check passed | r20 |
 
 ## RTL freeze and outline
 
