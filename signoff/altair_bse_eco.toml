@@ -1,4 +1,5 @@
-# Release 1.1: the functional ECO on release 1.0's routed database, with the patched sources.
+# Release 1.1: the functional ECO on release 1.0's routed database, with the patched sources. Its
+# released views are those of its own commit.
 include = ["signoff/altair_bse.limits.toml", "signoff/altair_bse.block.toml"]
 design = "eco/design.json"
 
@@ -50,13 +51,8 @@ figure = "nets_rerouted"
 max = 113
 
 # RELEASED VIEWS
-[[rebuilt]]
-committed = "views/altair_bse.lef"
-built = "build/eco/views/altair_bse.lef"
-
-[[rebuilt]]
-committed = "views/altair_bse_*.lib"
-built = "build/eco/views/altair_bse_*.lib"
+# Release 1.1's abstract and timing models are those of its own commit, bdcaf7d; views/ holds release
+# 1.2's.
 
 # FAULTS
 # The patched bench fails on release 1.0's RTL: its cases D = 0 over D = 1 and D = 1 over D = 0 in
