@@ -153,7 +153,9 @@ check, run r19).
 
 The read registers of a slice capture the accumulator row (while ``lane_load`` is set) and its hold
 registers load (with ``hold_load``) only when one of its macros was read. Elsewhere the read
-registers keep the partial row and the hold registers their last words.
+registers keep the partial row and the hold registers their last words. It pays: in run r20's power
+report the read and hold registers take 1.6 mW less than in release 1.1 and the adders and dump
+lanes behind them about 2.7 mW less, for 16 gate enables that change once a cell.
 
 A read register whose macro was not read holds a stale word. None reaches a written word, a dump
 lane or an output:

@@ -71,8 +71,10 @@ Macro accesses per cell (workload) 32.0                  17.92
                                    +3.317 ns             +3.317 ns
 ``func`` hold, slow / typ / fast   +0.159 / +0.104 /     +0.158 / +0.103 /
                                    +0.059 ns             +0.059 ns
-``shift`` setup, slow              +7.317 ns             +7.316 ns
-``shift`` hold, fast               +0.059 ns             +0.059 ns
+``shift`` setup, slow / typ / fast +7.317 / +7.707 /     +7.316 / +7.707 /
+                                   +7.936 ns             +7.936 ns
+``shift`` hold, slow / typ / fast  +0.159 / +0.104 /     +0.158 / +0.103 /
+                                   +0.059 ns             +0.059 ns
 ``A_MEN`` setup, slow / hold, fast -                     +1.852 / +0.345 ns
 Static IR drop (sign-off)          0.062% (0.741 mV)     0.060% (0.724 mV)
 Cells added / removed / moved      36 / 28 / 0           156 / 3 / 0
@@ -83,7 +85,11 @@ DRC (main rules), LVS              0, clean              0, clean
 
 The read and hold register groups and the new cells are sums over ``power/instances.tsv`` of each
 run. The worst setup path is the same in both releases (``read_field[96]`` to ``sum[156]`` of slice
-0) and lost 11 ps, which the rerouted neighbour nets account for. The clock gating of the read and
+0) and lost 11 ps. Stage by stage, its data arrives 14 ps later: 4 ps at the launching clock pin,
+where the upper clock buffers' slews grew by up to 1.4 ps, 3 ps at ``fanout582`` and the rest
+spread over the adder's stages in steps under 1 ps. The capturing clock arrives 3 ps later. No
+cell on the path changed; the loads and slews on its nets did, from the wires of the rerouted
+nets and the new ones that now run beside them. The clock gating of the read and
 hold registers took 1.6 mW off those registers and 2.7 mW off the logic and clock buffers behind
 them, so it pays, and the whole block came 4.2 mW under the estimate, which leaves it out.
 
