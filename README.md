@@ -36,12 +36,17 @@ made as a power ECO on release 1.1's routed layout:
   macro's enables per cell (`make lockstep lockstep-netlist`); it fails on both planted faults
   (`make lockstep-faults`).
 
-In the working tree the sign-off of release 1.2 passed every check but `rebuilt`, which compared
-release 1.1's committed views because the run began before release 1.2's were copied; run on its
-own afterwards it passed (run r20, `runs/r20_eco_release_1_2.rst`). Setup slack is +0.488 ns
-(+0.499 ns before), hold slack +0.059 ns, IR drop 0.060%, DRC 0 with the main rules, LVS clean.
-Run r19 records the first layouts and the one goal set again after them. The release commit and
-its release run are recorded in `runs/`.
+Release 1.2 is commit `8b4429d`. In a fresh clone of it, `make signoff` rebuilt releases 1.0 and
+1.1 and signed them off (**SIGNOFF PASS**, 30 and 32 checks, and the own checks on release 1.1, 9 of
+9), built the power ECO and signed it off (**SIGNOFF PASS**, 33 checks with the lock, the frozen
+layout, the ECO's goals including the power goal, the planted faults and the released views), and
+the own checks on release 1.2 passed 12 of 12, the lockstep check on the RTL, the final netlist and
+the faults among them. The release run (`signoff run signoff/altair_bse_1_2.toml --release`) then
+gave **SIGNOFF PASS** with nothing pending (run r21, `runs/r21_release_1_2.rst`). Setup slack is
++0.488 ns (+0.499 ns before), hold slack +0.059 ns, IR drop 0.060%, DRC 0 with the main rules, LVS
+clean. The ECO itself, its goals and its figures before and after are in run r20
+(`runs/r20_eco_release_1_2.rst`), and run r19 records the first layouts and the one goal set again
+after them. The abstract and timing models in `views/` are release 1.2's.
 
 What is signed off: for every release, the RTL against the specification (bench on RTL and
 netlists, coverage, mutants), equivalence, crossings, setup and hold in both modes at the slow,
