@@ -17,3 +17,4 @@ r18,ef85fd7,drc-latchup,,,,,0,,,r18_latchup_release_1_1.rst
 r19,87f9dd7,eco-partial-signoff,0.488,0.000,0.059,0,,408140,19807,r19_eco_release_1_2_first.rst
 r20,c4606d5,eco-signoff,0.488,0.000,0.059,0,0,408140,19807,r20_eco_release_1_2.rst
 r21,8b4429d,release,0.488,0.000,0.059,0,0,408140,19807,r21_release_1_2.rst
+r22,4d63964,drc-latchup,,,,,0,,,r22_latchup_release_1_2.rst
