@@ -4,6 +4,7 @@
 # the bench's own seed of the random stimulus.
 LOCKSTEP := $(ROOT)/build/lockstep
 LOCKSTEP_NETLIST ?= $(BUILD)/results/ihp-sg13g2/altair_bse/eco_1_2/6_final.v
+LOCKSTEP_NETLIST_DIR ?= $(LOCKSTEP)/netlist
 LOCKSTEP_FAULTS := lane2_low_only write_enable_next_cell
 LOCKSTEP_SEED ?=
 LOCKSTEP_OPTIONS := --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -44,14 +45,14 @@ lockstep: $(ECO_SRC)/.patched $(P12_SRC)/.patched
 # netlist is copied first so that a run of the flow can't change it midway. Scan stays off.
 lockstep-netlist: $(ECO_SRC)/.patched
 	@[ -f "$(LOCKSTEP_NETLIST)" ] || { echo "lockstep-netlist: $(LOCKSTEP_NETLIST) is missing"; exit 1; }
-	rm -rf $(LOCKSTEP)/netlist_models && mkdir -p $(LOCKSTEP)/netlist_models
-	cp $(LOCKSTEP_NETLIST) $(LOCKSTEP)/netlist_models/netlist.v
+	rm -rf $(LOCKSTEP_NETLIST_DIR)_models && mkdir -p $(LOCKSTEP_NETLIST_DIR)_models
+	cp $(LOCKSTEP_NETLIST) $(LOCKSTEP_NETLIST_DIR)_models/netlist.v
 	$(YOSYS) -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SIM_CELL_LIBERTY); \
-		write_verilog -noattr $(LOCKSTEP)/netlist_models/cells.v"
-	$(call lockstep_build,$(LOCKSTEP)/netlist,$(LOCKSTEP)/netlist_models/cells.v $(ROOT)/tb/clock_gate_cell.sv \
-		$(SIM_SRAM_MODELS) $(LOCKSTEP)/netlist_models/netlist.v,-DLOCKSTEP_NETLIST)
-	$(call lockstep_simulate,$(LOCKSTEP)/netlist)
-	$(call lockstep_passed,$(LOCKSTEP)/netlist)
+		write_verilog -noattr $(LOCKSTEP_NETLIST_DIR)_models/cells.v"
+	$(call lockstep_build,$(LOCKSTEP_NETLIST_DIR),$(LOCKSTEP_NETLIST_DIR)_models/cells.v $(ROOT)/tb/clock_gate_cell.sv \
+		$(SIM_SRAM_MODELS) $(LOCKSTEP_NETLIST_DIR)_models/netlist.v,-DLOCKSTEP_NETLIST)
+	$(call lockstep_simulate,$(LOCKSTEP_NETLIST_DIR))
+	$(call lockstep_passed,$(LOCKSTEP_NETLIST_DIR))
 
 # PLANTED FAULTS
 # Each fault patch edits a copy of eco/rtl_1_2.patch. The faulty release 1.2 is built from the frozen
