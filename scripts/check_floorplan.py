@@ -16,6 +16,8 @@ SLICE_NAME = re.compile(r"^g_slice\\?\[(\d+)\\?\]\.u_slice\.u_(low|high)\.")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 CHAINS = 9
 SYNCHRONIZER_FIRST = re.compile(r"first_stage|u_reset_sync\.stages\\?\[0\\?\]")
+SPARE_PREFIX = "spare_"
+TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)$")
 
 
 class Check:
@@ -235,10 +237,43 @@ def check_pins(check, block, die, array):
             check.expect(layer in SIGNAL_LAYERS, f"port {name} is on {layer}, above Metal5")
 
 
-def check_scan(check, block):
+def tie_net(net):
+    """True when the net's only driver is a tie cell and it reaches no port."""
+    if net is None or net.getBTerms():
+        return False
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal() or iterm.getIoType() == "INOUT"]
+    return len(drivers) == 1 and TIE_CELL.match(drivers[0].getInst().getMaster().getName()) is not None
+
+
+def spare_flops(check, block):
+    """Scan flops that carry the spare prefix and are wired to nothing but ties. A prefixed flop with an
+    input off a tie net or a loaded output is a miss and stays in the scan checks."""
+    spares = set()
+    for inst in block.getInsts():
+        if not inst.getName().startswith(SPARE_PREFIX) or not inst.getMaster().getName().startswith("sg13g2_sdf"):
+            continue
+        wired = []
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if iterm.isInputSignal() and not tie_net(net):
+                wired.append(f"{iterm.getMTerm().getName()} on {net.getName() if net else 'no net'}")
+            elif iterm.isOutputSignal() and net is not None and (net.getBTerms() or len(net.getITerms()) > 1):
+                wired.append(f"{iterm.getMTerm().getName()} drives {net.getName()}")
+        if check.expect(not wired, f"{inst.getName()} has the spare prefix but is wired: {', '.join(wired)}"):
+            spares.add(inst.getName())
+    if spares:
+        check.note(f"{len(spares)} spare flops left out of the scan checks")
+    return spares
+
+
+def check_scan(check, block, spares):
     flops = scan_flops = 0
     for inst in block.getInsts():
         master = inst.getMaster().getName()
+        if inst.getName() in spares:
+            continue
         if re.match(r"^sg13g2_(df|dlh|dll)", master):
             flops += 1
             check.expect(False, f"{inst.getName()} ({master}) is no scan flop")
@@ -293,7 +328,7 @@ def next_in_chain(net, depth=0):
     return None
 
 
-def check_chains(check, block):
+def check_chains(check, block, spares):
     """Nine chains from scan_in[k] to scan_out[k]: 0 to 7 on clk and balanced, 8 on ring_clk, every
     scan flop in one chain, and no chain ending on a synchronizer's first stage."""
     ports = {bterm.getName().replace("\\", ""): bterm for bterm in block.getBTerms()}
@@ -322,7 +357,8 @@ def check_chains(check, block):
             check.expect(not SYNCHRONIZER_FIRST.search(flops[-1].getName()),
                          f"chain {index} ends on the synchronizer stage {flops[-1].getName()}")
         lengths[index] = len(flops)
-    scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    scan_flops = {inst.getName() for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("sg13g2_sdf") and inst.getName() not in spares}
     check.expect(scan_flops == in_chains, f"{len(scan_flops - in_chains)} scan flops are in no chain")
     clock_lengths = [lengths.get(index, 0) for index in range(CHAINS - 1)]
     check.expect(max(clock_lengths) - min(clock_lengths) <= 1, f"chains 0 to 7 are not balanced: {clock_lengths}")
@@ -611,8 +647,9 @@ def main():
     array = check_macros(check, block, core, keepout)
     if array:
         check_pins(check, block, die, array)
-    check_scan(check, block)
-    check_chains(check, block)
+    spares = spare_flops(check, block)
+    check_scan(check, block, spares)
+    check_chains(check, block, spares)
     check_layers(check, block, settings)
     if args.abstract:
         check_abstract(check, block, die, keepout, args.abstract)

@@ -9,6 +9,8 @@ CHAINS = 9
 SCAN_DATA_PIN = "SCD"
 CLOCK_PIN = "CLK"
 GATE_CELL = re.compile(r"^sg13g2_(slgcp|lgcp)")
+TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)$")
+SPARE_PREFIX = "spare_"
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=#]")
 
@@ -220,8 +222,33 @@ def trace(ports, instances, assigns, library):
                 return None
         return None
 
+    def wiring(name):
+        # Pins of a spare flop that reach more than a tie: inputs off tie nets and loaded outputs.
+        cell, pins = instances[name]
+        wired = []
+        for pin, direction in sorted(library[cell]["pins"].items()):
+            net = nets.find(pins[pin]) if pin in pins else None
+            if direction == "input":
+                driver = drivers.get(net)
+                if net is None or net in port_of or ports.get(net) or driver is None \
+                        or not TIE_CELL.match(instances[driver[0]][0]):
+                    wired.append(f"{pin} on {net or 'no net'}")
+            elif direction == "output" and net is not None and (loads.get(net) or net in port_of):
+                wired.append(f"{pin} drives {net}")
+        return wired
+
     flops = {name for name, (cell, pins) in instances.items() if library.get(cell, {}).get("state")
              and not GATE_CELL.match(cell) and CLOCK_PIN in pins}
+    spares = set()
+    miswired = {}
+    for name in sorted(flops):
+        if name.startswith(SPARE_PREFIX):
+            wired = wiring(name)
+            if wired:
+                miswired[name] = wired
+            else:
+                spares.add(name)
+    flops -= spares
     chains = []
     on_chain = set()
     for index in range(CHAINS):
@@ -266,7 +293,7 @@ def trace(ports, instances, assigns, library):
                 chain["problem"] = f"scan_in[{index}] reaches no scan input"
             break
         chains.append(chain)
-    return chains, flops - on_chain
+    return chains, flops - on_chain, spares, miswired
 
 
 # REPORT
@@ -285,7 +312,7 @@ def main():
         print(f"scan_chains.py: no instances of {options.top} in {options.netlist}", file=sys.stderr)
         return 1
     unknown = sorted({cell for cell, _ in instances.values() if cell not in library})
-    chains, off_chain = trace(ports, instances, assigns, library)
+    chains, off_chain, spares, miswired = trace(ports, instances, assigns, library)
 
     failed = False
     words = []
@@ -308,6 +335,12 @@ def main():
     for name in sorted(off_chain)[:10]:
         print(f"  off every chain: {name}")
     if off_chain:
+        failed = True
+    if spares:
+        print(f"{len(spares)} spare flops left out")
+    for name, wired in sorted(miswired.items()):
+        print(f"  spare prefix but wired: {name} ({', '.join(wired)})")
+    if miswired:
         failed = True
     if unknown:
         print(f"cells without Liberty: {', '.join(unknown[:10])}")
