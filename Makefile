@@ -244,5 +244,7 @@ clean-flow:
 
 include $(ROOT)/eco/eco.mk
 include $(ROOT)/eco/eco_1_2.mk
+include $(ROOT)/eco/eco_1_3.mk
 include $(ROOT)/checks.mk
 include $(ROOT)/tools/lockstep.mk
+include $(ROOT)/tools/spares.mk

@@ -384,3 +384,84 @@ on Metal1 to Metal5, and TopMetal2 belongs to the chip. Static IR drop must stay
 supply on each rail. We measure it with the supply fed only where TopMetal2 straps, every 151.2 um
 for each net, cross the TopMetal1 pins. The chip's own grid adds its share on top, so the block
 keeps well inside the limit.
+
+Spare cells
+-----------
+
+Releases 1.1 and 1.2 each placed new cells, so each needed a new base-layer mask set. Release 1.3
+places clusters of spare gates and flip-flops in the empty sites of release 1.2's layout, so that
+the next fix can change metal and vias only. Function, ports, timing and power stay release 1.2's.
+
+The mix comes from the changes made so far. Release 1.1's cone (run r16) holds 13 ``xor2`` and 5
+``xnor2`` cells among 36, for the configuration compare. Release 1.2's cones (run r20) hold no XOR
+but many inverters, ``nor2``, ``a21oi``, ``o21ai``, ``nand2`` and buffers of drive 2 and 8. Mapped
+onto the spare masters alone (``make spare-adequacy``), release 1.1's cone becomes 9 ``xor2``,
+9 ``xnor2``, 11 ``nand2``, 14 ``nor2`` and 4 others, and slice 0's cone of release 1.2 becomes 7
+``nor2``, 5 each of ``nand2``, ``inv_1``, ``a21oi`` and ``o21ai``. The template is therefore a copy
+of the two-input gates, repeated by the size of the logic around the cluster, and one set of the
+rarer cells:
+
+========================== =========================================== =========
+Part                       Cells                                       Count
+========================== =========================================== =========
+copy (0 to 3 a cluster)    ``xor2_1``, ``xnor2_1``, ``nand2_1``,       2 each
+                           ``nor2_1``
+set (1 a cluster)          ``inv_1``, ``a21oi_1``, ``o21ai_1``,        1 each
+                           ``buf_2``, ``mux2_1``, ``sdfrbpq_1``
+                           (the scan master), ``buf_8`` (the clock
+                           tree's buffer master)
+ties                       ``tielo``, ``tiehi``, 8 inputs each         as needed
+========================== =========================================== =========
+
+A cluster gets no copy for fewer than 25 cells in its bin, one for 25 to 149, two for 150 to 449
+and three above. Release 1.1's cone sets the XOR share. Its 18 XOR and XNOR cells lie within
+about 90 x 40 um, and two clusters lie within 150 um of it (326 and 512 cells, five copies, 20 XOR
+and XNOR cells). A first template with one ``nand2`` and one ``nor2`` a copy left two of the
+cone's ``nor2`` cells 154 and 159 um from their connections, so the copy now holds two of each.
+
+Clusters sit on a 140 um grid from the core's lower-left corner. Every bin that holds standard
+cells of release 1.2 gets one, at the centroid of those cells, so the ``bse_result``,
+``bse_energy`` and ``bse_input`` fences, the ring and configuration crossing, the sequencer and the
+port buffers by the ``scan_`` pins get theirs too. That gives 72 clusters, more than the 50 of a
+plain count, because the four channels straddle the grid lines. Every standard cell lies within
+95.8 um of a cluster centre. The spare stage (``flow/spares.tcl``) puts each cluster's cells,
+widest first, into the free sites nearest its centre, on the row's grid and in the row's
+orientation, never in a corridor, over a macro or in the keep-out, and inside a fence only for a
+cluster whose centre lies in it.
+
+The plan holds 1552 spares and 478 ties, 2030 cells or 8.8% of the 23,083 placed cells. That is
+above the 2 to 5% first expected, for two reasons. Release 1.1's cone needs 47 mapped cells within
+150 um, and a tie serves at most 8 inputs, so ties are a quarter of the count. The spares take
+only sites that fill held (7180 fill cells gave way in run r23), and their leakage is 0.33 uW.
+
+Every spare input is tied to a tie cell of its own cluster, and every spare output is left open. A
+spare flop has its data, scan input, scan enable and clock tied low and its reset tied high.
+Nothing of the spares hangs on the clock or reset trees: 303 of the 454 clock leaves, and the reset
+buffers, already drive the kit's fanout limit of 8, so one more load would break the electrical
+check and change the tree. A fix that uses a spare flop moves one sink of a full leaf onto the
+cluster's spare ``buf_8``, whose input joins the leaf's output net, and drives that sink and the
+spare flop from the buffer. The cluster's ``buf_2`` serves a reset net the same way.
+
+Spare flops join no scan chain, and the scan checks leave them out by their prefix and count them.
+A fix that puts one into use must also give it a place in a chain on its own clock. Its scan
+enable joins the ``scan_en`` net, and its scan input and output are spliced between two flops of
+the chain, a change of two nets in metal. The test patterns must then be generated again. Chains 3,
+5 and 7 hold 413 flops and the others 414, so the first three flops on ``clk`` go to chains 3, 5
+and 7, and later ones to the shortest chain in turn, which keeps chains 0 to 7 within one flop of
+each other. A flop on ``ring_clk`` joins chain 8.
+
+Spares and their ties are named ``spare_<cluster>_<role>_<k>`` (for example
+``spare_c01_06_xor2_3``), the tie nets ``spare_<cluster>_lo_<k>`` and ``spare_<cluster>_hi_<k>``,
+and the fill that the stage adds starts with ``P13_FILL_``. The layout writes the list of spares
+with master, cluster, role and place, which ``views/altair_bse_spares.txt`` holds for the next
+fix. The spares stand in the netlist that sign-off reads, and the equivalence checks pass with
+them, so they need no declaration.
+
+The analysis binds each mapped cell to the nearest free spare of its master and measures the
+distance from the spare to the mean of its connections. On release 1.3's layout release 1.1's cone
+binds within 124.1 um, in four clusters. Slice 0's cone of release 1.2 binds within 86.5 um in
+nine clusters, except for two inverters 214 and 199 um from the mean of their connections. Each
+joins the hub to slice 0's channel, so that mean lies over the SRAMs, 191 and 180 um from the
+nearest row, and release 1.2's own cells measure up to 251.9 um by the same rule. Where the mean
+lies over a macro or a corridor, the 150 um limit therefore applies to the distance beyond the
+nearest row (23 and 19 um for the two inverters).
