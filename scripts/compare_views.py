@@ -11,6 +11,7 @@ CORNERS = [("slow_1p08V_125C", "slow_1p08V_125C", "rcmax"), ("typ_1p20V_25C", "t
            ("fast_1p32V_m40C", "fast_1p32V_m55C", "rcmin")]
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 TOLERANCE_NS = 0.1
+OPTIMISM_NS = 0.005  # model slack over flat slack
 
 
 def wrapper(netlist, path):
@@ -97,6 +98,9 @@ def main():
             "COMPARE_LATENCY": latency, "COMPARE_OUT": str(model)}, work / f"model_{corner}.log")
         signoff = signoff_slacks(Path(args.signoff) / "timing" / "func" / corner)
         modelled = {row[1]: row[2:] for row in read_rows(model) if row[0] == "model"}
+        ports = [row[1] for row in rows if row[0] == "flat"]
+        if not ports or sorted(ports) != sorted(modelled):
+            sys.exit(f"compare_views: {corner}: flat ports {ports} and model ports {sorted(modelled)} differ")
         print(f"# {corner}: mean register arrival {latency}; sign-off setup "
               f"{figures.get(f'setup_slack_func_{corner}_ns', '-')} ns, hold {figures.get(f'hold_slack_func_{corner}_ns', '-')} ns")
         for row in rows:
@@ -107,14 +111,16 @@ def main():
                 flat_value = float(row[2 + index])
                 model_value = float(modelled[port][index])
                 known = signoff.get((port, side))
-                if abs(model_value - flat_value) > TOLERANCE_NS:
+                difference = model_value - flat_value
+                if difference > OPTIMISM_NS or abs(difference) > TOLERANCE_NS:
                     misses.append(f"{corner} {port} {side}: model {model_value:.3f} ns, flat {flat_value:.3f} ns")
                 print(f"{corner}\t{port}\t{'setup' if side == 'max' else 'hold'}\t"
                       f"{'-' if known is None else f'{known:.3f}'}\t{flat_value:.3f}\t{model_value:.3f}\t"
-                      f"{model_value - flat_value:+.3f}")
+                      f"{difference:+.3f}")
     for miss in misses:
         print(f"# MISS {miss}")
-    print(f"# compare_views: {'FAIL' if misses else 'PASS'}, {len(misses)} port slacks over {TOLERANCE_NS} ns apart")
+    print(f"# compare_views: {'FAIL' if misses else 'PASS'}, {len(misses)} port slacks over {OPTIMISM_NS} ns above "
+          f"the flat layout's or over {TOLERANCE_NS} ns apart")
     return 1 if misses else 0
 
 

@@ -45,6 +45,14 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_propagated_clock [all_clocks]
 
+# The block's arcs already hold the 5% OCV, so only the drivers around it are derated.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early 1.0 [get_cells u_block]
+set_timing_derate -late 1.0 [get_cells u_block]
+
+# The flat timer takes the reference register's late arrival for setup and its early one for hold, at
+# inputs and outputs alike.
 set latency [dict create {*}$::env(COMPARE_LATENCY)]
 foreach {port clock direction budget} $ports {
     set late [expr {1.05 * [dict get $latency $clock]}]
@@ -53,8 +61,8 @@ foreach {port clock direction budget} $ports {
         set_input_delay -clock $clock -max [expr {$budget + $late}] [get_ports $port]
         set_input_delay -clock $clock -min $early [get_ports $port]
     } else {
-        set_output_delay -clock $clock -max [expr {$budget - $early}] [get_ports $port]
-        set_output_delay -clock $clock -min [expr {-$late}] [get_ports $port]
+        set_output_delay -clock $clock -max [expr {$budget - $late}] [get_ports $port]
+        set_output_delay -clock $clock -min [expr {-$early}] [get_ports $port]
     }
 }
 foreach {port clock direction budget} $ports {
