@@ -27,6 +27,20 @@ altair_bse_1_2,setup_slack_ns,0.487631
 altair_bse_1_2,synth_cells,19807
 altair_bse_1_2,timed_endpoints,18064
 altair_bse_1_2,wire_length_um,1.58683e+06
+altair_bse_1_3,bench_cycles_per_cell,4
+altair_bse_1_3,cell_area_um2,432947
+altair_bse_1_3,core_area_um2,3.46351e+06
+altair_bse_1_3,die_area_um2,3.54502e+06
+altair_bse_1_3,excepted_endpoints,82
+altair_bse_1_3,exceptions,11
+altair_bse_1_3,hold_slack_ns,0.058675
+altair_bse_1_3,max_delays_ns,8.333
+altair_bse_1_3,period_ns,8.333
+altair_bse_1_3,power_mw,47.888
+altair_bse_1_3,setup_slack_ns,0.481452
+altair_bse_1_3,synth_cells,19807
+altair_bse_1_3,timed_endpoints,18064
+altair_bse_1_3,wire_length_um,1.61169e+06
 altair_bse_eco,bench_cycles_per_cell,4
 altair_bse_eco,cell_area_um2,406701
 altair_bse_eco,core_area_um2,3.46351e+06

@@ -1,4 +1,5 @@
-# Release 1.2: the power ECO on release 1.1's routed database, with the patched sources.
+# Release 1.2: the power ECO on release 1.1's routed database, with the patched sources. Its released
+# views are those of its own commit.
 include = ["signoff/altair_bse.limits.toml", "signoff/altair_bse.block.toml"]
 design = "eco/design_1_2.json"
 
@@ -55,15 +56,6 @@ max = 327
 [[goal]]
 figure = "power_mw"
 max = 53.2
-
-# RELEASED VIEWS
-[[rebuilt]]
-committed = "views/altair_bse.lef"
-built = "build/eco_1_2/views/altair_bse.lef"
-
-[[rebuilt]]
-committed = "views/altair_bse_*.lib"
-built = "build/eco_1_2/views/altair_bse_*.lib"
 
 # FAULTS
 # Each patch plants its fault in the ECO's own RTL patch; make then rebuilds the patched sources.
