@@ -5,6 +5,27 @@ Altair-BSE is delivered as one flat hard macro, ``altair_bse``, in IHP SG13G2. T
 what the chip must provide and what it receives. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the plan with its derivations is ``doc/plan.rst``.
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells, so that the next fix can change metal and vias only. It was made as
+an ECO on release 1.2's routed layout, with release 1.2's sources, and nothing at the ports or in
+the interface specification changes:
+
+- The ports, pins, pin order, outline, keep-out, supply straps, clock tree and every placed cell
+  are those of release 1.2; sign-off's frozen check holds them to release 1.2's final layout.
+- 72 clusters of spare gates and flops, 1552 spares and 478 tie cells, went into sites that fill
+  held (``doc/plan.rst``, Spare cells; ``doc/spares_1_3.png``). Their inputs are tied and their
+  outputs open, and no spare hangs on a clock or reset tree. 865 nets were rerouted: the 478 tie
+  nets and 387 existing nets moved aside, 19 of them clock leaf nets (run r23).
+- ``views/altair_bse_spares.txt`` lists every spare and tie cell with its master, cluster, role
+  and place, for the fix that uses them.
+- Setup slack at the slow corner is +0.481 ns (+0.488 ns before, on the same path), hold slack
+  +0.059 ns, workload power 47.89 mW, IR drop 0.060%.
+- The timing models now carry sign-off's 5% OCV in their clock-to-output and clock-tree arcs too,
+  with a small margin for the clock pin's own wire, so every port check reads within 1 ps
+  optimistic of the flat layout (``doc/timing.rst``).
+
 Release 1.2
 -----------
 
@@ -44,35 +65,38 @@ chip nothing else changes:
   line only.
 - Setup, hold, IR drop, DRC and LVS are as in release 1.0 (``doc/timing.rst``).
 
-Release 1.0's views stay at its commit, ``cdec811``, and release 1.1's at ``bdcaf7d``. ``make views``
-and ``make eco-views`` still rebuild them from the frozen sources.
+Release 1.0's views stay at its commit, ``cdec811``, release 1.1's at ``bdcaf7d`` and release 1.2's
+at ``8b4429d``. ``make views``, ``make eco-views`` and ``make p12-views`` still rebuild them, with
+the view scripts of the day.
 
 Views
 -----
 
-``make p12-views`` builds every hand-off view of release 1.2 into ``build/eco_1_2/views/``, from the
-power ECO's layout; ``make eco-views`` builds release 1.1's into ``build/eco/views/`` and ``make
-views`` release 1.0's into ``build/flow/views/``. Release 1.2's abstract and three timing models are
-committed under ``views/``, and every sign-off run of release 1.2 holds them equal to the ones just
-built. The table names the run that built the released set.
+``make p13-views`` builds every hand-off view of release 1.3 into ``build/eco_1_3/views/``, from the
+spare ECO's layout; ``make p12-views``, ``make eco-views`` and ``make views`` build those of
+releases 1.2, 1.1 and 1.0. Release 1.3's abstract, three timing models and spare list are committed
+under ``views/``, and every sign-off run of release 1.3 holds them equal to the ones just built.
+The table names the run that built the released set.
 
 =================================== ============================================ ========== =======
 View                                Contents                                     Mode       Run
 =================================== ============================================ ========== =======
-``altair_bse.gds``                  layout, merged with the kit's cells and      all        r20
+``altair_bse.gds``                  layout, merged with the kit's cells and      all        r23
                                     SRAMs
-``altair_bse.lef``                  abstract: outline, pins, obstructions on     all        r20
+``altair_bse.lef``                  abstract: outline, pins, obstructions on     all        r23
                                     Metal1 to TopMetal1 except the keep-out
-``altair_bse_slow_1p08V_125C.lib``  timing model, 1.08 V 125 C, maximum RC       both       r20
-``altair_bse_typ_1p20V_25C.lib``    timing model, 1.20 V 25 C, nominal RC        both       r20
-``altair_bse_fast_1p32V_m40C.lib``  timing model, 1.32 V -40 C, minimum RC       both       r20
-``altair_bse.v``                    final netlist with the nine scan chains      all        r20
-``altair_bse.def``                  final layout                                 all        r20
-``altair_bse_rcmax.spef``           parasitics, maximum RC (slow corner)         all        r20
-``altair_bse_rcnom.spef``           parasitics, nominal RC (typical corner)      all        r20
-``altair_bse_rcmin.spef``           parasitics, minimum RC (fast corner)         all        r20
-``altair_bse_func_CORNER.sdc``      functional constraints resolved at CORNER    ``func``   r20
-``altair_bse_shift_CORNER.sdc``     shift constraints resolved at CORNER         ``shift``  r20
+``altair_bse_slow_1p08V_125C.lib``  timing model, 1.08 V 125 C, maximum RC       both       r23
+``altair_bse_typ_1p20V_25C.lib``    timing model, 1.20 V 25 C, nominal RC        both       r23
+``altair_bse_fast_1p32V_m40C.lib``  timing model, 1.32 V -40 C, minimum RC       both       r23
+``altair_bse.v``                    final netlist with the nine scan chains      all        r23
+``altair_bse.def``                  final layout                                 all        r23
+``altair_bse_spares.txt``           spare and tie cells: master, cluster, role,  all        r23
+                                    place and orientation
+``altair_bse_rcmax.spef``           parasitics, maximum RC (slow corner)         all        r23
+``altair_bse_rcnom.spef``           parasitics, nominal RC (typical corner)      all        r23
+``altair_bse_rcmin.spef``           parasitics, minimum RC (fast corner)         all        r23
+``altair_bse_func_CORNER.sdc``      functional constraints resolved at CORNER    ``func``   r23
+``altair_bse_shift_CORNER.sdc``     shift constraints resolved at CORNER         ``shift``  r23
 =================================== ============================================ ========== =======
 
 - The SPEF files come from one extraction with the kit's rules, with every capacitance scaled by
@@ -82,8 +106,12 @@ View                                Contents                                    
   the mean clock arrival at that corner, so the three files of a mode differ in that name only.
   They hold exactly the lines that sign-off read at that corner and mode.
 - Each timing model is written from its own corner's SPEF in a session with only that corner
-  loaded. It models both modes, with ``scan_en`` and ``scan_mode`` left free. Its arcs already hold
-  sign-off's 5% OCV, so the chip should not derate the block's arcs again. Its clock insertion
+  loaded. It models both modes, with ``scan_en`` and ``scan_mode`` left free. Its checks,
+  clock-to-output arcs and clock-tree arcs already hold sign-off's 5% OCV (0.95 early, 1.05 late),
+  so the chip should not derate the block's arcs again. The early clock-to-output arcs are a few
+  picoseconds shorter, and the setup checks as much longer, by the clock pin's own wire inside the
+  block (3.0 ps on ``clk`` and 8.2 ps on ``ring_clk`` at the slow corner, stated in each file),
+  because the chip times that wire once more through the pin's capacitance. Its clock insertion
   counts only when the chip times ``clk`` and ``ring_clk`` as propagated clocks.
 - SRAM timing inside the models comes from the kit's SRAM Liberty models, so the figures that rest
   on it are estimates. ``doc/timing.rst`` compares the models with the flat layout.
@@ -170,7 +198,8 @@ Scan
 
 There are nine chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 are clocked by ``clk``
 and chain 8 by ``ring_clk``. ``scan_en`` selects shift, and ``scan_mode`` must be held high for the
-whole test.
+whole test. The 72 spare flops of release 1.3 are on no chain; a fix that puts one into use also
+splices it into a chain (``doc/plan.rst``, Spare cells), and the test patterns change.
 
 Timing and congestion
 ---------------------

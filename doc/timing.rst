@@ -26,6 +26,12 @@ the SRAMs are still 0.392 ns ahead of the mean. Release 1.2's timing models lie 
 its flat layout at every port. The flow's own vectorless IR drop rose from 0.378% to 0.389% on VDD
 with the new cells; sign-off's, at the workload's lower power, fell from 0.062% to 0.060%.
 
+Release 1.3's spare cells (run r23) have tied inputs and open outputs, so they add no timed path.
+The router moved the wires of 387 existing nets aside to reach their pins, 19 clock leaf nets among
+them. Setup at the slow corner fell to +0.481 ns on the same worst path, the typical and fast
+corners' setup and every hold figure moved by under 1 ps, sign-off's clock skew rose from 98.3 to
+103.7 ps and the mean insertion by 1 ps.
+
 Every path into or out of an SRAM is timed with the kit's SRAM Liberty models, whose setup, hold
 and clock-to-output figures we could not check against silicon or a transistor-level run. Figures
 on those paths are estimates.
@@ -119,40 +125,46 @@ Hand-off timing models
 ----------------------
 
 Each Liberty view is written from its own corner's parasitics, in a session with only that corner
-loaded. To compare them with sign-off, ``make compare-views`` times a few ports twice at each
-corner: on the flat routed layout with the hand-off SDC and SPEF of that corner, and on the model
-alone in a wrapper, clocked through its pin with the same budgets. The flat figures equal sign-off's
-wherever sign-off's per-endpoint listing shows the port (for example ``corr_valid`` setup +1.768 ns
-at slow, +3.317 ns at fast, and hold +0.363 ns and +0.117 ns). The hand-off SDC files hold exactly
-the lines that sign-off read, and the SPEF files hold exactly its net capacitances.
+loaded. The writer derates the checks by the constraints' 5% OCV but leaves the clock-to-output
+and clock-tree arcs at nominal delay, so ``flow/views.tcl`` scales those arcs afterwards, by 0.95
+for the early and 1.05 for the late ones. The chip also drives a clock pin into the model's lumped
+pin capacitance, which holds the block's own wire from the pin to its first buffer, and then times
+that wire again through the arcs. The early clock-to-output arcs are therefore shortened, and the
+setup checks lengthened, by that wire's delay (slow corner: 3.0 ps on ``clk``, 8.2 ps on
+``ring_clk``), which each file states on its second line.
+
+To compare them with sign-off, ``make compare-views`` times a few ports twice at each corner: on
+the flat routed layout with the hand-off SDC and SPEF of that corner, and on the model alone in a
+wrapper, clocked through its pin with the same budgets. The wrapper takes the reference register's
+late arrival for setup and its early one for hold, as the flat timer does, and derates its own
+drivers but not the model. The flat figures equal sign-off's wherever sign-off's per-endpoint
+listing shows the port. The check fails where a model reads a check more than 5 ps better than the
+flat layout or more than 0.1 ns off either way. Release 1.3's models (run r23):
 
 ========== ================ ====== ============= ============= ===========
 Corner     Port             Check  Flat          Model         Model - flat
 ========== ================ ====== ============= ============= ===========
-slow       ``corr_valid``   setup  +1.768 ns     +1.772 ns     +0.005 ns
-slow       ``corr_valid``   hold   +0.363 ns     +0.364 ns     +0.001 ns
-slow       ``res_ready``    setup  +1.695 ns     +1.699 ns     +0.004 ns
-slow       ``res_data[0]``  setup  +4.044 ns     +3.992 ns     -0.052 ns
-slow       ``res_data[0]``  hold   +0.589 ns     +0.544 ns     -0.045 ns
-slow       ``ring_out``     hold   +1.098 ns     +1.144 ns     +0.047 ns
-typ        ``corr_valid``   setup  +2.756 ns     +2.760 ns     +0.003 ns
-typ        ``res_data[0]``  setup  +4.336 ns     +4.301 ns     -0.035 ns
-fast       ``corr_valid``   setup  +3.317 ns     +3.320 ns     +0.003 ns
-fast       ``corr_valid``   hold   +0.117 ns     +0.117 ns     0.000 ns
-fast       ``res_data[0]``  hold   +0.197 ns     +0.176 ns     -0.021 ns
-fast       ``ring_out``     hold   +0.366 ns     +0.384 ns     +0.018 ns
+slow       ``corr_valid``   setup  +1.766 ns     +1.764 ns     -0.002 ns
+slow       ``corr_valid``   hold   +0.363 ns     +0.361 ns     -0.002 ns
+slow       ``res_ready``    setup  +1.693 ns     +1.690 ns     -0.003 ns
+slow       ``res_data[0]``  setup  +4.039 ns     +4.034 ns     -0.005 ns
+slow       ``res_data[0]``  hold   +0.593 ns     +0.593 ns     0.000 ns
+slow       ``ring_out``     setup  +28.374 ns    +28.364 ns    -0.010 ns
+slow       ``ring_out``     hold   +1.099 ns     +1.099 ns     0.000 ns
+typ        ``corr_valid``   setup  +2.755 ns     +2.754 ns     -0.002 ns
+typ        ``res_data[0]``  setup  +4.333 ns     +4.329 ns     -0.004 ns
+fast       ``corr_valid``   hold   +0.117 ns     +0.115 ns     -0.002 ns
+fast       ``res_data[0]``  hold   +0.198 ns     +0.196 ns     -0.002 ns
+fast       ``ring_out``     hold   +0.366 ns     +0.365 ns     -0.001 ns
 ========== ================ ====== ============= ============= ===========
 
-Over the 66 comparisons the largest difference is 0.054 ns, and the check fails above 0.1 ns. Inputs
-agree within 11 ps. Outputs on ``clk`` read up to 54 ps pessimistic in the model, which can't credit
-the clock tree that the output register shares with the reference register. ``ring_out`` reads up to
-47 ps optimistic at slow, against more than 1 ns of hold and 28 ns of setup slack.
-
-The models were written with sign-off's 5% OCV in force, so their arcs already hold it. Derating the
-block's arcs again at the chip adds about 0.12 ns to each output at the slow corner. The models
-hold the block's clock insertion as clock-tree arcs, which count only where the chip times the
-block's clocks as propagated. In the comparison the wrapper takes the reference register's arrival
-as the mean arrival with 5% either way, which matches the flat figures above.
+Over the 66 comparisons the models read at most 1 ps better than the flat layout (``corr_ready``
+hold at slow) and at most 10 ps worse (``ring_out`` setup at slow). Before the arcs were derated
+(release 1.2's models, run r24), ``ring_out`` hold read 47 ps optimistic at slow and the outputs on
+``clk`` up to 54 ps pessimistic: the arcs lacked the derate, and the wrapper took the reference
+register's late arrival for hold, two errors that partly cancelled. The models hold the block's
+clock insertion as clock-tree arcs, which count only where the chip times the block's clocks as
+propagated.
 
 Routing
 -------

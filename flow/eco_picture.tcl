@@ -33,5 +33,6 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/Metal1" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 select -type Inst -name $prefix* -highlight 0
-save_image -area $area -resolution 0.08 $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.08}]
+save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
 puts "eco_picture: area $area"
