@@ -140,8 +140,35 @@ discarded. A scenario that compares nothing fails.
   it; the lockstep check does, in the first cell of the workload, with the mutant applied by hand
   to a copy of the patched RTL. The sign-off does not count the lockstep check among its benches.
 
-Results
--------
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells with release 1.2's sources, so its function is release 1.2's and the
+checks of the sources (the bench, coverage and mutants, ``xcheck``, the long runs and the lockstep
+check on the RTL) are release 1.2's. What changes is the netlist and the layout, and these ran on
+them (run r23):
+
+- Sign-off's ``equiv`` (against release 1.2's synthesized netlist) and ``rtl`` (against its patched
+  sources), and our own equivalence check of the final netlist against the patched RTL, pass with
+  the 72 spare flops and 1480 spare gates in the netlist. Sign-off's bench and gate-level runs on
+  the final netlist pass as for release 1.2.
+- ``make p13-lockstep-netlist``: release 1.1's RTL beside release 1.3's final netlist, 0 mismatches,
+  17.92 accesses per cell on the workload as in release 1.2.
+- ``make p13-scan-shift``: every chain returns its pattern after its length, as in release 1.2; the
+  chain tracer leaves out the 72 spare flops and counts them. A flop with the spare prefix that is
+  wired to anything but ties is an error there and in the layout check.
+- ``make p13-check-spares``: every planned spare and tie at its master near its cluster's centre,
+  fenced clusters inside their fence and in its group, no overlap with a cell, macro, corridor or
+  the keep-out, every input on a tie net of its own cluster with the planned polarity and at most 8
+  loads, every output open, and every standard cell within 100 um of a cluster (96.5 um at most).
+  ``make p13-check-spares-faults`` plants four faults in copies of the final DEF, and the check
+  fails on each with its own miss: a floating input, a spare output on a signal net, a spare flop's
+  D on a signal net and a spare in a corridor.
+- ``make spare-adequacy``: release 1.1's cone and slice 0's cone of release 1.2, mapped onto the
+  spare masters alone and proved equal to the cut-out cones, bind to free spares of the layout
+  (``doc/plan.rst``, Spare cells). It fails on a spare list without the XOR spares near release
+  1.1's cone.
+
 
 - Coverage: 100% of lines (419) and of branches (151). One exclusion is listed in
   ``signoff/altair_bse.toml``: the ``scan_mode`` arm of the reset bypass, which the bench holds low
@@ -199,3 +226,6 @@ Weaknesses
   branch in the simulator, so an unknown enable can hide.
 - Scan capture, a reset through the bypass with ``rst_n`` low, shift with cell delays and the SRAMs
   are not simulated. Shift timing is sign-off's ``shift`` mode.
+- No spare cell is simulated in use. The spare check reads the layout's connections, not the
+  cells' behaviour, and the adequacy analysis ignores drive strength, timing and the buffers a long
+  new net would need.

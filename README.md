@@ -8,6 +8,41 @@ hard macro in IHP SG13G2 at 120 MHz with eight 512x64 SRAMs.
 
 ![Routed block](doc/layout.png)
 
+## Release 1.3
+
+Release 1.3 adds spare cells, so that the next fix can change metal and vias alone and keep the
+base-layer masks. Function, ports, pins, outline and clock tree are release 1.2's, and so are the
+sources. The spares were placed as an ECO on release 1.2's routed layout:
+
+- `flow/spare_plan.py` plans 72 clusters on a 140 um grid over the placed cells, one in every bin
+  that holds logic, fences, the ring's crossing and the port buffers included, so that every cell
+  lies within 96 um of one. A cluster holds up to three copies of two each of `xor2`, `xnor2`,
+  `nand2` and `nor2`, by the logic around it, and one each of `inv`, `a21oi`, `o21ai`, `buf_2`,
+  `mux2`, the scan flop and the clock tree's `buf_8`: 1552 spares and 478 tie cells
+  (`doc/plan.rst`, Spare cells).
+- `flow/spares.tcl` puts each cluster into the free sites nearest its centre, with no legalizer
+  and no existing cell moved, ties every input to a tie cell of its cluster, leaves every output
+  open and routes the tie nets incrementally without overflow (`make p13-layout p13-views`).
+  `views/altair_bse_spares.txt` lists every spare with its master, cluster and place.
+- `signoff/altair_bse_1_3.toml` signs it off with the same locked limits, a `[frozen]` table that
+  holds ports, pins, pin order, outline, placement and clock tree to release 1.2's layout with only
+  the spare flops excepted, and goals written from the plan before the layout ran: 2030 cells
+  added, none removed or moved, at most 1151 nets rerouted and 48.36 mW.
+- The project's spare check holds every spare to the plan, its inputs tied, its outputs open and
+  every cell within reach, and fails on four planted faults. The adequacy analysis maps release
+  1.1's cone and slice 0's cone of release 1.2 onto the spare masters alone and binds them to the
+  nearest free spares of the layout (`make spare-adequacy`). The scan checks leave the 72 spare
+  flops out and count them.
+- The timing models now carry sign-off's 5% OCV in their output and clock-tree arcs; every port
+  check reads within 1 ps optimistic of the flat layout, where `ring_out` hold read 47 ps
+  optimistic before (run r24).
+
+The spare ECO and its sign-off (**SIGNOFF PASS**, 32 checks with the lock, the frozen layout, the
+goals, the planted faults and the released views) are in run r23 (`runs/r23_spares_release_1_3.rst`),
+and the own checks on release 1.3 passed 11 of 11. Setup slack is +0.481 ns (+0.488 ns before, on
+the same path), hold slack +0.059 ns, workload power 47.89 mW, IR drop 0.060%, DRC 0 with the main
+rules, LVS clean. The abstract, timing models and spare list in `views/` are release 1.3's.
+
 ## Release 1.2
 
 Release 1.2 cuts the block's power at the workload from 76.65 mW to 47.88 mW. Each SRAM now has its
@@ -48,19 +83,19 @@ gave **SIGNOFF PASS** with nothing pending (run r21, `runs/r21_release_1_2.rst`)
 +0.488 ns (+0.499 ns before), hold slack +0.059 ns, IR drop 0.060%, DRC 0 with the main rules, LVS
 clean. The ECO itself, its goals and its figures before and after are in run r20
 (`runs/r20_eco_release_1_2.rst`), and run r19 records the first layouts and the one goal set again
-after them. The abstract and timing models in `views/` are release 1.2's.
+after them. Release 1.2's abstract and timing models stay at its commit.
 
 What is signed off: for every release, the RTL against the specification (bench on RTL and
 netlists, coverage, mutants), equivalence, crossings, setup and hold in both modes at the slow,
 typical and fast corners with extracted parasitics and 5% OCV, electrical rules, placement,
 routing, antennas, the grid, workload power and static IR drop, DRC with the kit's main rules and
-LVS, the throughput and outline goals; for releases 1.1 and 1.2 also the frozen layout, the ECO's
+LVS, the throughput and outline goals; for releases 1.1 to 1.3 also the frozen layout, the ECO's
 goals, the planted faults and the released views against a rebuild. The project's own checks cover
 the floorplan and scan targets, the keep-out in the abstract and the GDS, global-route overflow,
 the clock tree, the timing models against the flat layout, the flow's IR drop, a four-state reset
 simulation, a shift through every scan chain, the longest bench runs and the ECO's netlist against
-its patched RTL, on each ECO's layout, netlist and patched sources, and for release 1.2 the lockstep
-check.
+its patched RTL, on each ECO's layout, netlist and patched sources, for releases 1.2 and 1.3 the
+lockstep check, and for release 1.3 the spare check and the spare adequacy analysis.
 
 What is not, or only in part:
 
@@ -83,8 +118,15 @@ What is not, or only in part:
   not on the netlists. The sign-off's runs reach noise-sum bits 26 and 27 but not 28 to 31.
 - Every figure that rests on an SRAM path uses the kit's SRAM Liberty models, so it is an estimate;
   so are the memories' share of the power, and the power figure leaves glitches out.
-- The timing models read outputs on `clk` up to 54 ps pessimistic and `ring_out` up to 47 ps
-  optimistic against the flat layout (`doc/timing.rst`).
+- The spares are 8.8% of the placed cells, above the 2 to 5% first expected, because release 1.1's
+  cone needs 47 mapped cells within 150 um and ties are a quarter of the count. The adequacy
+  analysis applies its 150 um limit beyond the nearest row where a cell's connections centre over
+  the SRAMs: two inverters of release 1.2's cone stand 214 and 199 um from that centre, as release
+  1.2's own cells do up to 252 um (`doc/plan.rst`). No spare has been used in a fix yet.
+- Placing the spares moved the wires of 387 neighbour nets, 19 clock leaf nets among them, which
+  cost 6 ps of setup and 5.4 ps of clock skew. A metal-only fix will do the same around its pins.
+- The timing models' clock pin margin (3 to 8 ps) is a bound argued from the pin wire's delay and
+  was tried only with a `sg13g2_buf_4` driver (`runs/r24_views_derated_arcs.rst`).
 - The block's shapes run up to the keep-out's edges (fill cell N-well 0.145 um away), so the chip
   must keep its own spacing from them (`doc/integration.rst`).
 - The hub strip is 112.64 um wide, not the 150 um first planned (`doc/plan.rst`).
@@ -126,33 +168,35 @@ sources and signs it off with `signoff/altair_bse.toml` before it builds the ECO
 
 ## Targets and results
 
-Figures are release 1.2's, from run r20 (`runs/r20_eco_release_1_2.rst`), the whole sign-off of the
-power ECO, unless another run is named. Release 1.1's (run r16) and release 1.0's (runs r13 and
-r15) are the same but where the table says otherwise. SRAM timing and power rest on the kit's SRAM
+Figures are release 1.3's, from run r23 (`runs/r23_spares_release_1_3.rst`), the whole sign-off of
+the spare ECO, unless another run is named. Release 1.2's (run r20), release 1.1's (run r16) and
+release 1.0's (runs r13 and r15) are the same but where the table says otherwise. SRAM timing and power rest on the kit's SRAM
 Liberty models, so those figures are estimates of the memories' behaviour.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Compute clock 120 MHz at 1.08 V, 125 C, 5% OCV, setup uncertainty 250 ps | setup slack +0.488 ns (+0.499 ns in releases 1.0 and 1.1) | r20 |
-| Hold, uncertainty 50 ps, slow and fast corners | hold slack +0.059 ns (fast), +0.158 ns (slow) | r20 |
-| Ring clock and scan shift at 20 MHz | shift setup +7.316 ns, hold +0.059 ns | r20 |
-| Correlation inputs 3.75 ns outside, west edge | met in `func`; pins on the west edge | r20 |
-| Result outputs 3.3 ns outside, south edge | met in `func`; pins on the south edge below the hub | r20 |
-| Ring ports 20 ns, west half of the north edge | met; pins on the west half of the north edge | r20 |
-| Throughput at most 4.0 cycles per cell | 4.0 | r20 |
+| Compute clock 120 MHz at 1.08 V, 125 C, 5% OCV, setup uncertainty 250 ps | setup slack +0.481 ns (+0.488 ns in release 1.2, +0.499 ns in 1.0 and 1.1) | r23 |
+| Hold, uncertainty 50 ps, slow and fast corners | hold slack +0.059 ns (fast), +0.158 ns (slow) | r23 |
+| Ring clock and scan shift at 20 MHz | shift setup +7.314 ns, hold +0.059 ns | r23 |
+| Correlation inputs 3.75 ns outside, west edge | met in `func`; pins on the west edge | r23 |
+| Result outputs 3.3 ns outside, south edge | met in `func`; pins on the south edge below the hub | r23 |
+| Ring ports 20 ns, west half of the north edge | met; pins on the west half of the north edge | r23 |
+| Throughput at most 4.0 cycles per cell | 4.0 | r23 |
 | Full scan and clock gating | 3,347 scan flops on 9 chains, 16 clock gates | r10 |
 | Outline about 1.3:1 at 46% starting utilization | 2146.08 x 1651.86 um (1.30:1), 45.96% | r09 |
-| Outline fixed at RTL freeze, die at most 3,545,100 um2 | 3,545,024 um2 | r20 |
-| Keep-out, northeast, 1/5 width x 1/4 height | nothing of ours in the layout or the abstract | r20 |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing above Metal5 but the grid, nothing on TopMetal2 | r20 |
-| Static IR drop at most 3% per rail | 0.060% (sign-off, workload) | r20 |
-| Workload power (release 1.2: at most 55 mW, goal 53.2 mW set before the run) | 47.88 mW (76.65 mW in release 1.1), typical corner | r20 |
-| No global-route overflow at any stage | 0 in every global route, the ECOs' incremental ones too | r20 |
-| DRC and LVS | 0 markers with the main rules, LVS clean | r20 |
-| About 30,000 cells (an estimate; 40,000 planned in the limits) | 19,807 synthesized (20,005 for release 1.1, 19,774 for 1.0), 23,083 placed, with 20 lanes | r20 |
+| Outline fixed at RTL freeze, die at most 3,545,100 um2 | 3,545,024 um2 | r23 |
+| Keep-out, northeast, 1/5 width x 1/4 height | nothing of ours in the layout or the abstract | r23 |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing above Metal5 but the grid, nothing on TopMetal2 | r23 |
+| Static IR drop at most 3% per rail | 0.060% (sign-off, workload) | r23 |
+| Workload power (release 1.2: at most 55 mW, goal 53.2 mW set before the run) | 47.89 mW (47.88 mW in release 1.2, 76.65 mW in 1.1), typical corner | r23 |
+| No global-route overflow at any stage | 0 in every global route, the ECOs' incremental ones too | r23 |
+| DRC and LVS | 0 markers with the main rules, LVS clean | r23 |
+| About 30,000 cells (an estimate; 40,000 planned in the limits) | 19,807 synthesized (20,005 for release 1.1, 19,774 for 1.0), 23,083 placed in release 1.2 and 25,113 with the spares of 1.3, with 20 lanes | r23 |
 | Dump lanes, 20 planned | 20 | r01 |
 | Release 1.1 ECO: only its own cells change | 36 added, 28 removed, 0 moved, 109 nets rerouted; frozen check passed | r16 |
 | Release 1.2 ECO: only its own cells change (goals set before the run) | 156 added, 3 removed, 0 moved, 262 nets rerouted (at most 327); frozen check passed | r20 |
+| Release 1.3 spares: no cell moved or removed (goals from the plan, before the run) | 2030 added, 0 removed, 0 moved, 865 nets rerouted (at most 1151), 47.89 mW (at most 48.36); frozen check passed | r23 |
+| Timing models no more than a few ps better than the flat layout | at most 1 ps better, 10 ps worse, 66 comparisons | r23 |
 
 ## RTL freeze and outline
 
@@ -169,12 +213,12 @@ core 2125.92 x 1629.18 um, with the keep-out in its northeast corner. `doc/plan.
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | floorplan, power grid, scan, clock tree, routing and view scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks and the power estimate |
-| `verif/` | the lockstep bench of release 1.2 against 1.1 and the macro enable counter |
+| `verif/` | the lockstep bench of releases 1.2 and 1.3 against 1.1 and the macro enable counter |
 | `tools/` | synthesis script and the commands of the team's tools; see `tools/README.rst` |
-| `eco/` | the RTL and bench patches of releases 1.1 and 1.2, their design files, the planted faults and the ECOs' make includes |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 (`altair_bse_eco.toml`) and 1.2 (`altair_bse_1_2.toml`), the block settings they share, locked limits and the list of open items (`signoff/pending`) |
+| `eco/` | the RTL and bench patches of releases 1.1 and 1.2, their design files, the planted faults and the make includes of the three ECOs |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 (`altair_bse_eco.toml`), 1.2 (`altair_bse_1_2.toml`) and 1.3 (`altair_bse_1_3.toml`), the block settings they share, locked limits and the list of open items (`signoff/pending`) |
 | `doc/` | plan, interface specification, design review, verification, integration notes, timing and congestion note, pictures |
-| `views/` | release 1.2's abstract and timing models, generated by `make p12-views` |
+| `views/` | release 1.3's abstract, timing models and spare list, generated by `make p13-views` |
 | `runs/` | run table (`runs/runs.csv`) and records of the runs that decided something |
 
 ## Tools needed
@@ -194,30 +238,35 @@ make ci          # the test command: model checks; lock, design, bench, coverage
 make gds views   # release 1.0 from the frozen sources to GDS and its views in build/flow/views
 make eco-layout eco-views  # the ECO on release 1.0's layout, and release 1.1's views in build/eco/views
 make p12-layout p12-views  # the power ECO on release 1.1's layout, and release 1.2's views
-make p12-release-views     # copies release 1.2's abstract and timing models into views/
 make p12-power-estimate    # release 1.2's power goal from release 1.1's sign-off and the RTL
 make lockstep lockstep-netlist lockstep-faults  # release 1.2 against 1.1, and the planted faults
-make signoff     # releases 1.0, 1.1 and 1.2, each with its sign-off, then the own checks of both ECOs
-make drc-full    # the kit's DRC deck with its extra rules on release 1.2 (over three hours)
+make p13-plan p13-goals    # release 1.3's spare plan and the sign-off goals it gives
+make p13-layout p13-views  # the spares on release 1.2's layout, and release 1.3's views
+make p13-release-views     # copies release 1.3's abstract, timing models and spare list into views/
+make spare-adequacy        # two earlier cones mapped onto the spares and bound to them
+make signoff     # releases 1.0 to 1.3, each with its sign-off, then the own checks of the ECOs
+make drc-full    # the kit's DRC deck with its extra rules on release 1.3 (over three hours)
 make drc-latchup # the latch-up rules LU.c and LU.c1 tile by tile (about 20 minutes)
 ```
 
 The project's own checks cover what the sign-off command does not measure. Each has a target for
-release 1.0 (`check-layout`, ...), one for release 1.1 (`eco-check-layout`, ...) and one for release
-1.2 (`p12-check-layout`, ...); `make signoff` runs those of both ECOs.
+release 1.0 (`check-layout`, ...), and one for each ECO (`eco-check-layout`, `p12-check-layout`,
+`p13-check-layout`, ...); `make signoff` runs those of the ECOs.
 
 | Target | Check |
 |---|---|
 | `check-floorplan`, `check-layout` | utilization, keep-out, pin sides, macro orientation, scan chains, layers; the abstract and the GDS against the keep-out and TopMetal2 |
 | `check-overflow` | no global-route overflow, in the first route and each incremental one |
 | `clock-report` | insertion delay and skew per clock, port registers and SRAMs against the mean |
-| `compare-views` | each timing model's port slacks within 0.1 ns of the flat layout's, at every corner |
+| `compare-views` | each timing model's port slacks within 0.1 ns of the flat layout's and at most 5 ps better, at every corner |
 | `ir` | the flow's own static IR drop at the stated feed points |
 | `xcheck` | a four-state simulation in which no control output is unknown after reset |
 | `scan-shift` | a shift through every scan chain of the final netlist |
 | `long-runs` | bench runs too long for the sign-off's list: every accumulator saturated, the largest noise sum |
-| `eco-equivalence`, `p12-equivalence` | each ECO's final netlist against its patched RTL |
-| `lockstep`, `lockstep-netlist`, `lockstep-faults` | release 1.2's RTL and final netlist against release 1.1's RTL, cycle by cycle, with macro words and enables; the planted faults |
+| `eco-equivalence`, `p12-equivalence`, `p13-equivalence` | each ECO's final netlist against its patched RTL |
+| `lockstep`, `lockstep-netlist`, `lockstep-faults`, `p13-lockstep-netlist` | release 1.2's RTL and the final netlists of releases 1.2 and 1.3 against release 1.1's RTL, cycle by cycle, with macro words and enables; the planted faults |
+| `p13-check-spares`, `p13-check-spares-faults` | every spare where the plan puts it, inputs tied, outputs open, every cell within reach; four planted faults |
+| `spare-adequacy` | release 1.1's cone and one slice's cone of release 1.2, mapped onto the spare masters, bound to free spares within 150 um |
 
 `build/` may be a link to a folder on a cache disk. A stage is redone when the content of its
 inputs changes.
