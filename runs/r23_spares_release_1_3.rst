@@ -29,7 +29,10 @@ edge, the east strip) get the set alone. The two inverters of release 1.2's cone
 to slice 0's channel, so the mean of their connections lies over the SRAMs, 191 and 180 um from the
 nearest row; release 1.2's own cells measure up to 251.9 um by the same rule. The analysis now
 applies its 150 um limit beyond the nearest row where the mean lies over a macro or a corridor.
-The sign-off goals were written from the second plan with ``make p13-goals`` before its layout ran.
+The first plan's layout had been signed off in part (``--only logic,timing,layout,goals``) with goals
+written from that plan by the same rules before the run: 2016 cells added, 868 nets rerouted
+against 1172, 47.887 mW against 48.36, every other check passed. The goals of the second plan were
+written with ``make p13-goals`` before its layout ran.
 
 Layout
 ------
