@@ -20,3 +20,4 @@ r21,8b4429d,release,0.488,0.000,0.059,0,0,408140,19807,r21_release_1_2.rst
 r22,4d63964,drc-latchup,,,,,0,,,r22_latchup_release_1_2.rst
 r23,72d259a,eco-signoff,0.481,0.000,0.059,0,0,432947,19807,r23_spares_release_1_3.rst
 r24,178ff47,views,,,,,,,,r24_views_derated_arcs.rst
+r25,19e5b5d,release,0.481,0.000,0.059,0,0,432947,19807,r25_release_1_3.rst

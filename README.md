@@ -37,11 +37,17 @@ sources. The spares were placed as an ECO on release 1.2's routed layout:
   check reads within 1 ps optimistic of the flat layout, where `ring_out` hold read 47 ps
   optimistic before (run r24).
 
-The spare ECO and its sign-off (**SIGNOFF PASS**, 32 checks with the lock, the frozen layout, the
-goals, the planted faults and the released views) are in run r23 (`runs/r23_spares_release_1_3.rst`),
-and the own checks on release 1.3 passed 11 of 11. Setup slack is +0.481 ns (+0.488 ns before, on
-the same path), hold slack +0.059 ns, workload power 47.89 mW, IR drop 0.060%, DRC 0 with the main
-rules, LVS clean. The abstract, timing models and spare list in `views/` are release 1.3's.
+Release 1.3 is commit `19e5b5d`. In a fresh clone of it, `make signoff` rebuilt releases 1.0 to
+1.2 and signed them off (**SIGNOFF PASS**, 30, 32 and 32 checks, and their own checks 9 of 9 and 12
+of 12), built the spare ECO and signed it off (**SIGNOFF PASS**, 33 checks with the lock, the
+frozen layout, the goals, the planted faults and the released views), and the own checks on release
+1.3 passed 11 of 11, the spare check, its planted faults and the adequacy analysis among them, in
+80 minutes. The release run (`signoff run signoff/altair_bse_1_3.toml --release`) then gave
+**SIGNOFF PASS** with nothing pending (run r25, `runs/r25_release_1_3.rst`). Setup slack is +0.481
+ns (+0.488 ns before, on the same path), hold slack +0.059 ns, workload power 47.89 mW, IR drop
+0.060%, DRC 0 with the main rules, LVS clean. The spare ECO, its two templates and its figures
+before and after are in run r23 (`runs/r23_spares_release_1_3.rst`). The abstract, timing models
+and spare list in `views/` are release 1.3's.
 
 ## Release 1.2
 
