@@ -106,13 +106,13 @@ lockstep check, and for release 1.3 the spare check and the spare adequacy analy
 What is not, or only in part:
 
 - The kit's extra DRC rules are left out of every sign-off run, as the release bar does above
-  10,000 cells. The full deck last ran on release 1.0's layout (run r14, `make drc-full`, 3 hours
-  6 minutes): every main and extra rule that finished found 0 markers, but the two latch-up rules
-  LU.c and LU.c1 did not finish within the check's 180-minute time-out, so the check ended in
-  error. The same two rules then ran tile by tile with the kit's deck (`make drc-latchup`, 63
-  tiles) and found 0 markers on the layouts of releases 1.0, 1.1 (run r18) and 1.2 (run r22). That
-  is the project's own stand-in, not a sign-off pass. The full deck has not run on the layouts of
-  releases 1.1 and 1.2.
+  10,000 cells. The full deck ran on the layouts of releases 1.0 (run r14) and 1.3 (run r26,
+  `make drc-full`, 3 hours 4 minutes): every main and extra rule that finished found 0 markers, but
+  the two latch-up rules LU.c and LU.c1 did not finish within the check's 180-minute time-out, so
+  the check ended in error both times. The same two rules then ran tile by tile with the kit's deck
+  (`make drc-latchup`, 63 tiles) and found 0 markers on the layouts of releases 1.0, 1.1 (run r18),
+  1.2 (run r22) and 1.3 (run r26). That is the project's own stand-in, not a sign-off pass. The full
+  deck has not run on the layouts of releases 1.1 and 1.2.
 - The kit's density rules are not run. The block has no metal fill, which the chip adds.
 - The sign-off's mutant draw on release 1.2 leaves one survivor, an extra high-macro enable that no
   port or memory word shows; only the lockstep check's enable count catches it, and that check is
