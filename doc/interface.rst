@@ -252,6 +252,48 @@ last cell.
 
 When a dump is due before the previous dump's winner word has been taken, the
 scan waits for it, and ``corr_ready`` stays low until this scan has ended.
+Bit 37 of the winner word tells the host whether its scan waited (see
+`Held scans`_).
+
+
+Held scans
+----------
+
+From release 1.4, bit 37 of each winner word, ``waited``, is 1 when that
+dump's scan waited for the previous dump's winner word, and 0 otherwise.
+Releases up to 1.3 read 0 there. The rule, at the ports, counts cycles of
+``clk``; a signal is *high in cycle t* when it is high at the rising edge that
+ends cycle ``t``, and a word is *taken in cycle t* when ``res_valid`` and
+``res_ready`` are both high in that cycle.
+
+*Processing cycle.* The engine processes the cells of the framed stream one at
+a time, in cycles ``P``. A correlation taken in cycle ``A`` is processed in
+cycle ``A + 1``, or later when the cell processed before it, in cycle ``P'``,
+is too close:
+
+- with ``N`` of two or more, in ``P' + 4`` if ``A + 1 <= P' + 4``, and in
+  ``P' + 8`` if ``A + 1`` is ``P' + 5``, ``P' + 6`` or ``P' + 7``;
+- with ``N = 1``, in ``P' + 8`` if ``A + 1 < P' + 8``.
+
+The zero-filled cells of a short millisecond are processed one after another
+from the acceptance of the ``corr_som`` that ends it: the first as if that
+``corr_som`` were a correlation taken in cycle ``A``, each later one four
+cycles after the one before. No cell is processed during a memory clear or a
+scan.
+
+*The bit.* Let ``P`` be the processing cycle of the dump's last cell, cell
+``N - 1`` of its millisecond, zero-filled or not. The scan may start in cycle
+``P + 9``; the last cycle in which the previous dump's winner word can be
+taken without holding it is ``P + 8``. ``waited`` is 1 when the previous
+dump's winner word is taken in cycle ``P + 9`` or later, and 0 when it was
+taken in cycle ``P + 8`` or earlier, or when no dump has run since ``rst_n``
+went high. A memory clear for a new configuration does not end a held stream:
+a dump after the clear whose scan waits for the winner word of a dump before
+it reads 1. ``rst_n`` discards the stream, so the first dump after it reads 0.
+
+The bound of ``N + 32`` cycles above is no test of a wait: a scan held for a
+few cycles still meets it. Bits 39:38 stay 0, and offset words are unchanged
+(their bit 37 is bit 5 of the sum).
 
 
 Results
@@ -299,9 +341,13 @@ no clamp. With all 256 cells saturated it reads ``0xFFFFFF00``.
    * - 47:40
      - before first flag
      - Correlations dropped before the first ``corr_som``
-   * - 39:37
+   * - 39:38
      -
      - Zero
+   * - 37
+     - waited
+     - 1 when this dump's scan waited for the previous winner word (from
+       release 1.4; see `Held scans`_)
    * - 36:32
      - offset
      - Winning offset, 0 to 19
