@@ -1,7 +1,7 @@
-# LOCKSTEP CHECK OF RELEASE 1.1 AGAINST RELEASE 1.2
-# Release 1.1's RTL, with every module renamed, runs beside release 1.2's RTL or netlist, built by
-# poppy's Verilator interface. Registers start from random values. LOCKSTEP_SEED, when set, replaces
-# the bench's own seed of the random stimulus.
+# LOCKSTEP CHECKS
+# Release 1.1's RTL, with every module renamed, runs beside release 1.2's RTL or netlist, and release
+# 1.3's RTL beside release 1.4's, built by poppy's Verilator interface. Registers start from random
+# values. LOCKSTEP_SEED, when set, replaces the bench's own seed of the random stimulus.
 LOCKSTEP := $(ROOT)/build/lockstep
 LOCKSTEP_NETLIST ?= $(BUILD)/results/ihp-sg13g2/altair_bse/eco_1_2/6_final.v
 LOCKSTEP_NETLIST_DIR ?= $(LOCKSTEP)/netlist
@@ -12,13 +12,15 @@ LOCKSTEP_OPTIONS := --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-l
 LOCKSTEP_RUN_OPTIONS := +verilator+rand+reset+2 +verilator+seed+1 $(if $(LOCKSTEP_SEED),+seed=$(LOCKSTEP_SEED)) \
 	+workload=$(ROOT)/tests/cases/workload_stimulus.hex
 
-.PHONY: lockstep lockstep-netlist lockstep-faults
+.PHONY: lockstep lockstep-netlist lockstep-faults p14-lockstep p14-lockstep-netlist p14-lockstep-unmasked
 
-# $(1) work folder, $(2) release 1.2's sources and the models they need, $(3) further options
+# $(1) work folder, $(2) the design's sources and the models they need, $(3) further options,
+# $(4) the reference's sources and $(5) their module prefix, release 1.1's and r11_ when left out
 define lockstep_build
 rm -rf $(1) && mkdir -p $(1)
-python3 $(ROOT)/scripts/lockstep_rename.py --prefix r11_ --out $(1)/r11 $(ECO_RTL_FILES) > $(1)/r11.f
-$(POPPY) verilate $(LOCKSTEP_OPTIONS) $(3) --Mdir $(1)/obj -o lockstep $(2) $$(cat $(1)/r11.f) \
+python3 $(ROOT)/scripts/lockstep_rename.py --prefix $(or $(5),r11_) --out $(1)/reference \
+	$(or $(4),$(ECO_RTL_FILES)) > $(1)/reference.f
+$(POPPY) verilate $(LOCKSTEP_OPTIONS) $(3) --Mdir $(1)/obj -o lockstep $(2) $$(cat $(1)/reference.f) \
 	$(ROOT)/verif/lockstep_tb.sv > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 endef
 
@@ -43,14 +45,22 @@ lockstep: $(ECO_SRC)/.patched $(P12_SRC)/.patched
 # RTL AGAINST THE NETLIST
 # Cell models come from Liberty, with our own model of the clock gate, as for the scan shift. The
 # netlist is copied first so that a run of the flow can't change it midway. Scan stays off.
+
+# $(1) netlist, $(2) work folder
+define lockstep_netlist_models
+@[ -f "$(1)" ] || { echo "$@: $(1) is missing"; exit 1; }
+rm -rf $(2)_models && mkdir -p $(2)_models
+cp $(1) $(2)_models/netlist.v
+$(YOSYS) -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SIM_CELL_LIBERTY); \
+	write_verilog -noattr $(2)_models/cells.v"
+endef
+
+# the design's sources for lockstep_build, $(1) work folder
+LOCKSTEP_NETLIST_SOURCES = $(1)_models/cells.v $(ROOT)/tb/clock_gate_cell.sv $(SIM_SRAM_MODELS) $(1)_models/netlist.v
+
 lockstep-netlist: $(ECO_SRC)/.patched
-	@[ -f "$(LOCKSTEP_NETLIST)" ] || { echo "lockstep-netlist: $(LOCKSTEP_NETLIST) is missing"; exit 1; }
-	rm -rf $(LOCKSTEP_NETLIST_DIR)_models && mkdir -p $(LOCKSTEP_NETLIST_DIR)_models
-	cp $(LOCKSTEP_NETLIST) $(LOCKSTEP_NETLIST_DIR)_models/netlist.v
-	$(YOSYS) -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SIM_CELL_LIBERTY); \
-		write_verilog -noattr $(LOCKSTEP_NETLIST_DIR)_models/cells.v"
-	$(call lockstep_build,$(LOCKSTEP_NETLIST_DIR),$(LOCKSTEP_NETLIST_DIR)_models/cells.v $(ROOT)/tb/clock_gate_cell.sv \
-		$(SIM_SRAM_MODELS) $(LOCKSTEP_NETLIST_DIR)_models/netlist.v,-DLOCKSTEP_NETLIST)
+	$(call lockstep_netlist_models,$(LOCKSTEP_NETLIST),$(LOCKSTEP_NETLIST_DIR))
+	$(call lockstep_build,$(LOCKSTEP_NETLIST_DIR),$(call LOCKSTEP_NETLIST_SOURCES,$(LOCKSTEP_NETLIST_DIR)),-DLOCKSTEP_NETLIST)
 	$(call lockstep_simulate,$(LOCKSTEP_NETLIST_DIR))
 	$(call lockstep_passed,$(LOCKSTEP_NETLIST_DIR))
 
@@ -86,3 +96,45 @@ lockstep-faults: $(foreach fault,$(LOCKSTEP_FAULTS),$(LOCKSTEP)/fault_$(fault)/c
 		if [ $$3 -eq 0 ]; then echo "lockstep-faults: $$fault: no enable mismatch"; exit 1; fi; \
 		echo "lockstep-faults: $$fault caught: enables $$3, memory $$2, ports $$1"; \
 	done
+
+# RELEASE 1.3 AGAINST RELEASE 1.4
+# Release 1.3's sources are release 1.2's. Release 1.4 sets bit 37 of a winner word where release 1.3
+# reads 0, so that bit of winner words is left out (LOCKSTEP_WAITED) and the words in which it differs
+# are counted; the run fails when there are none. p14-lockstep-unmasked compares the bit as well and
+# must fail on it alone.
+P14_LOCKSTEP := $(P14)/lockstep
+P14_LOCKSTEP_NETLIST := $(P14_RESULTS)/6_final.v
+P14_LOCKSTEP_DESIGN := $(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) $(P14_RTL_FILES)
+P14_LOCKSTEP_OPTIONS := -DLOCKSTEP_REFERENCE_1_3 -DLOCKSTEP_WAITED
+
+p14-lockstep: $(P12_SRC)/.patched $(P14_SRC)/.patched
+	$(call lockstep_build,$(P14_LOCKSTEP)/rtl,$(P14_LOCKSTEP_DESIGN),$(P14_LOCKSTEP_OPTIONS),$(P12_RTL_FILES),r13_)
+	$(call lockstep_simulate,$(P14_LOCKSTEP)/rtl)
+	$(call lockstep_passed,$(P14_LOCKSTEP)/rtl)
+
+p14-lockstep-netlist: $(P12_SRC)/.patched $(P14_GDS)
+	$(call lockstep_netlist_models,$(P14_LOCKSTEP_NETLIST),$(P14_LOCKSTEP)/netlist)
+	$(call lockstep_build,$(P14_LOCKSTEP)/netlist,$(call LOCKSTEP_NETLIST_SOURCES,$(P14_LOCKSTEP)/netlist),-DLOCKSTEP_NETLIST \
+		$(P14_LOCKSTEP_OPTIONS),$(P12_RTL_FILES),r13_)
+	$(call lockstep_simulate,$(P14_LOCKSTEP)/netlist)
+	$(call lockstep_passed,$(P14_LOCKSTEP)/netlist)
+
+# Every other comparison must hold, and each mismatch shown must be res_data differing in bit 37
+# alone (hex digit 7 of 16, its bit 1).
+p14-lockstep-unmasked: $(P12_SRC)/.patched $(P14_SRC)/.patched
+	$(call lockstep_build,$(P14_LOCKSTEP)/unmasked,$(P14_LOCKSTEP_DESIGN),-DLOCKSTEP_REFERENCE_1_3,$(P12_RTL_FILES),r13_)
+	$(call lockstep_simulate,$(P14_LOCKSTEP)/unmasked)
+	@log=$(P14_LOCKSTEP)/unmasked/sim.log; \
+	counts=$$(sed -n 's/^LOCKSTEP mismatches: ports \([0-9]*\), memory \([0-9]*\), enables \([0-9]*\), bench \([0-9]*\)$$/\1 \2 \3 \4/p' $$log); \
+	set -- $$counts; \
+	if [ $$# -ne 4 ]; then echo "$@: the check did not finish"; exit 1; fi; \
+	if grep -q '^LOCKSTEP PASS' $$log || grep -qx 'exit 0' $$log; then echo "$@: the check passed"; exit 1; fi; \
+	if [ $$1 -eq 0 ] || [ $$2 -ne 0 ] || [ $$3 -ne 0 ] || [ $$4 -ne 0 ]; then \
+		echo "$@: ports $$1, memory $$2, enables $$3, bench $$4; port mismatches alone expected"; exit 1; fi; \
+	awk '/^LOCKSTEP MISMATCH/ { shown++; a = $$9; b = $$11; \
+		x = index("0123456789abcdef", substr(a, 7, 1)) - 1; y = index("0123456789abcdef", substr(b, 7, 1)) - 1; \
+		if ($$3 != "ports:" || $$7 != "res_data" || substr(a, 1, 6) != substr(b, 1, 6) || substr(a, 8) != substr(b, 8) \
+			|| int(x / 4) != int(y / 4) || x % 2 != y % 2 || x == y) other++ } \
+		END { exit !(shown > 0 && other == 0) }' $$log \
+		|| { echo "$@: a mismatch other than bit 37 of res_data"; exit 1; }; \
+	echo "$@: fails on bit 37 of res_data alone, $$1 port cycles; $$(sed -n 's/^LOCKSTEP waited: //p' $$log)"

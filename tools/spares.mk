@@ -70,3 +70,43 @@ spare-adequacy: spare-cones
 
 spare-adequacy-plan: spare-cones
 	$(call spare_report,--plan $(SPARE_PLAN),$(SPARE_PLAN_DEF),adequacy_plan)
+
+# FIX CONE
+# A fix's cone (FIX_SOURCE, module FIX_MODULE) mapped by gatesyn onto the combinational spare masters
+# alone, and the mapping proved equal to the source by eqcheck. spare-fix-cone-fault proves a copy with
+# two inputs of its first a21oi swapped, which must fail.
+FIX_DIR ?= $(ROOT)/build/eco_1_4/fix
+FIX_SOURCE ?= eco/fix_1_4.v
+FIX_MODULE ?= fix_1_4
+
+.PHONY: spare-fix-cone spare-fix-cone-fault
+
+# $(1) folder, $(2) mapped netlist
+define fix_prove
+rm -rf $(1) && mkdir -p $(1)/in
+cp $(FIX_SOURCE) $(2) $(1)/in/
+cd $$(realpath $(1)) && $(EQCHECK) in/$(notdir $(FIX_SOURCE)) in/$(notdir $(2)) --top $(FIX_MODULE) --lib $(SPARE_LIB) \
+	--paired --threads $(SPARE_THREADS) --wall 600 --report report.json --log eqcheck.log > eqcheck.out 2>&1; \
+	echo $$? > exit_code
+sed -n '/^[A-Z]/{s/^/$(FIX_MODULE): /p;q}' $(1)/eqcheck.out
+endef
+
+spare-fix-cone:
+	$(MAKE) --no-print-directory spare-masters ADEQUACY_DIR=$(FIX_DIR)
+	$(GATESYN) --top $(FIX_MODULE) --lib $(SPARE_LIB) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$(sed 's/^/--dont-use /' $(FIX_DIR)/barred.txt) \
+		--effort max --threads $(SPARE_THREADS) --stat $(FIX_DIR)/mapped_cells.txt \
+		-o $(FIX_DIR)/$(FIX_MODULE)_mapped.v $(FIX_SOURCE) > $(FIX_DIR)/map.log 2>&1 \
+		|| { tail -20 $(FIX_DIR)/map.log; exit 1; }
+	$(call fix_prove,$(FIX_DIR)/equivalence,$(FIX_DIR)/$(FIX_MODULE)_mapped.v)
+	[ "$$(cat $(FIX_DIR)/equivalence/exit_code)" -eq 0 ]
+
+spare-fix-cone-fault: spare-fix-cone
+	mkdir -p $(FIX_DIR)/fault
+	awk '/sg13g2_a21oi_1/ && !done { inside = 1 } inside && /\.A1\(/ { sub(/\.A1\(/, ".B1_("); } \
+		inside && /\.B1\(/ && !/B1_/ { sub(/\.B1\(/, ".A1("); } inside && /\);/ { inside = 0; done = 1 } \
+		{ sub(/\.B1_\(/, ".B1("); print }' $(FIX_DIR)/$(FIX_MODULE)_mapped.v > $(FIX_DIR)/fault/$(FIX_MODULE)_mapped.v
+	! cmp -s $(FIX_DIR)/$(FIX_MODULE)_mapped.v $(FIX_DIR)/fault/$(FIX_MODULE)_mapped.v
+	$(call fix_prove,$(FIX_DIR)/fault/equivalence,$(FIX_DIR)/fault/$(FIX_MODULE)_mapped.v)
+	[ "$$(cat $(FIX_DIR)/fault/equivalence/exit_code)" -ne 0 ]
+	@echo "spare-fix-cone-fault: the proof fails on the copy with swapped inputs"
