@@ -1,32 +1,46 @@
-// Release 1.1's RTL and release 1.2's design on one stimulus, compared cycle by cycle.
+// An earlier release's RTL and a later release's design on one stimulus, compared cycle by cycle.
 `timescale 1ns/1ps
+
+// RELEASES
+// Release 1.1's RTL against release 1.2's design, or release 1.3's RTL against release 1.4's.
+`ifdef LOCKSTEP_REFERENCE_1_3
+`define REFERENCE_TOP r13_altair_bse
+`define REFERENCE_RELEASE "1.3"
+`define REFERENCE_KEY "1_3"
+`define DESIGN_RELEASE "1.4"
+`else
+`define REFERENCE_TOP r11_altair_bse
+`define REFERENCE_RELEASE "1.1"
+`define REFERENCE_KEY "1_1"
+`define DESIGN_RELEASE "1.2"
+`endif
 
 // MACRO PATHS
 // Macro 2s is the low macro of slice s and macro 2s+1 the high one. A netlist keeps the hierarchy
 // only in flat, escaped instance names, into which no macro argument can be pasted.
-`define R11_MACRO(slice, half, name) r11.g_slice[slice].u_slice.u_``half.u_macro.name
+`define REFERENCE_MACRO(slice, half, name) reference.g_slice[slice].u_slice.u_``half.u_macro.name
 
 `ifdef LOCKSTEP_NETLIST
-`define R12_MACRO_0(name) r12.\g_slice[0].u_slice.u_low.u_macro .name
-`define R12_MACRO_1(name) r12.\g_slice[0].u_slice.u_high.u_macro .name
-`define R12_MACRO_2(name) r12.\g_slice[1].u_slice.u_low.u_macro .name
-`define R12_MACRO_3(name) r12.\g_slice[1].u_slice.u_high.u_macro .name
-`define R12_MACRO_4(name) r12.\g_slice[2].u_slice.u_low.u_macro .name
-`define R12_MACRO_5(name) r12.\g_slice[2].u_slice.u_high.u_macro .name
-`define R12_MACRO_6(name) r12.\g_slice[3].u_slice.u_low.u_macro .name
-`define R12_MACRO_7(name) r12.\g_slice[3].u_slice.u_high.u_macro .name
+`define DESIGN_MACRO_0(name) dut.\g_slice[0].u_slice.u_low.u_macro .name
+`define DESIGN_MACRO_1(name) dut.\g_slice[0].u_slice.u_high.u_macro .name
+`define DESIGN_MACRO_2(name) dut.\g_slice[1].u_slice.u_low.u_macro .name
+`define DESIGN_MACRO_3(name) dut.\g_slice[1].u_slice.u_high.u_macro .name
+`define DESIGN_MACRO_4(name) dut.\g_slice[2].u_slice.u_low.u_macro .name
+`define DESIGN_MACRO_5(name) dut.\g_slice[2].u_slice.u_high.u_macro .name
+`define DESIGN_MACRO_6(name) dut.\g_slice[3].u_slice.u_low.u_macro .name
+`define DESIGN_MACRO_7(name) dut.\g_slice[3].u_slice.u_high.u_macro .name
 `else
-`define R12_MACRO_0(name) r12.g_slice[0].u_slice.u_low.u_macro.name
-`define R12_MACRO_1(name) r12.g_slice[0].u_slice.u_high.u_macro.name
-`define R12_MACRO_2(name) r12.g_slice[1].u_slice.u_low.u_macro.name
-`define R12_MACRO_3(name) r12.g_slice[1].u_slice.u_high.u_macro.name
-`define R12_MACRO_4(name) r12.g_slice[2].u_slice.u_low.u_macro.name
-`define R12_MACRO_5(name) r12.g_slice[2].u_slice.u_high.u_macro.name
-`define R12_MACRO_6(name) r12.g_slice[3].u_slice.u_low.u_macro.name
-`define R12_MACRO_7(name) r12.g_slice[3].u_slice.u_high.u_macro.name
+`define DESIGN_MACRO_0(name) dut.g_slice[0].u_slice.u_low.u_macro.name
+`define DESIGN_MACRO_1(name) dut.g_slice[0].u_slice.u_high.u_macro.name
+`define DESIGN_MACRO_2(name) dut.g_slice[1].u_slice.u_low.u_macro.name
+`define DESIGN_MACRO_3(name) dut.g_slice[1].u_slice.u_high.u_macro.name
+`define DESIGN_MACRO_4(name) dut.g_slice[2].u_slice.u_low.u_macro.name
+`define DESIGN_MACRO_5(name) dut.g_slice[2].u_slice.u_high.u_macro.name
+`define DESIGN_MACRO_6(name) dut.g_slice[3].u_slice.u_low.u_macro.name
+`define DESIGN_MACRO_7(name) dut.g_slice[3].u_slice.u_high.u_macro.name
 `endif
 
-`define R11_SEQUENCER r11.u_sequencer
+`define REFERENCE_SEQUENCER reference.u_sequencer
 
 module lockstep_tb;
 
@@ -58,68 +72,68 @@ module lockstep_tb;
   logic        scan_mode = 1'b0;
   logic [8:0]  scan_in = '0;
 
-  logic        r11_corr_ready;
-  logic        r11_res_valid;
-  logic [63:0] r11_res_data;
-  logic        r11_res_last;
-  logic        r11_ring_out;
-  logic [8:0]  r11_scan_out;
+  logic        reference_corr_ready;
+  logic        reference_res_valid;
+  logic [63:0] reference_res_data;
+  logic        reference_res_last;
+  logic        reference_ring_out;
+  logic [8:0]  reference_scan_out;
 
-  logic        r12_corr_ready;
-  logic        r12_res_valid;
-  logic [63:0] r12_res_data;
-  logic        r12_res_last;
-  logic        r12_ring_out;
-  logic [8:0]  r12_scan_out;
+  logic        design_corr_ready;
+  logic        design_res_valid;
+  logic [63:0] design_res_data;
+  logic        design_res_last;
+  logic        design_ring_out;
+  logic [8:0]  design_scan_out;
 
-  // RELEASE 1.1
-  r11_altair_bse r11 (
+  // REFERENCE
+  `REFERENCE_TOP reference (
     .clk         (clk),
     .rst_n       (rst_n),
     .corr_valid  (corr_valid),
-    .corr_ready  (r11_corr_ready),
+    .corr_ready  (reference_corr_ready),
     .corr_som    (corr_som),
     .corr_i      (corr_i),
     .corr_q      (corr_q),
-    .res_valid   (r11_res_valid),
+    .res_valid   (reference_res_valid),
     .res_ready   (res_ready),
-    .res_data    (r11_res_data),
-    .res_last    (r11_res_last),
+    .res_data    (reference_res_data),
+    .res_last    (reference_res_last),
     .ring_clk    (ring_clk),
     .ring_rst_n  (ring_rst_n),
     .ring_in     (ring_in),
-    .ring_out    (r11_ring_out),
+    .ring_out    (reference_ring_out),
     .ring_shift  (ring_shift),
     .ring_update (ring_update),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .scan_in     (scan_in),
-    .scan_out    (r11_scan_out)
+    .scan_out    (reference_scan_out)
   );
 
-  // RELEASE 1.2
-  altair_bse r12 (
+  // DESIGN UNDER TEST
+  altair_bse dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .corr_valid  (corr_valid),
-    .corr_ready  (r12_corr_ready),
+    .corr_ready  (design_corr_ready),
     .corr_som    (corr_som),
     .corr_i      (corr_i),
     .corr_q      (corr_q),
-    .res_valid   (r12_res_valid),
+    .res_valid   (design_res_valid),
     .res_ready   (res_ready),
-    .res_data    (r12_res_data),
-    .res_last    (r12_res_last),
+    .res_data    (design_res_data),
+    .res_last    (design_res_last),
     .ring_clk    (ring_clk),
     .ring_rst_n  (ring_rst_n),
     .ring_in     (ring_in),
-    .ring_out    (r12_ring_out),
+    .ring_out    (design_ring_out),
     .ring_shift  (ring_shift),
     .ring_update (ring_update),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .scan_in     (scan_in),
-    .scan_out    (r12_scan_out)
+    .scan_out    (design_scan_out)
   );
 
   // CLOCKS
@@ -176,13 +190,15 @@ module lockstep_tb;
   longint winner_words [SCENARIOS];
   longint cells [SCENARIOS];
   longint cells_cut [SCENARIOS];
-  longint r11_cell_accesses [SCENARIOS];
-  longint r12_cell_accesses [SCENARIOS];
-  longint r11_accesses [SCENARIOS][MACROS];
-  longint r12_accesses [SCENARIOS][MACROS];
-  longint r11_writes [SCENARIOS][MACROS];
-  longint r12_writes [SCENARIOS][MACROS];
-  longint r12_pin_accesses [SCENARIOS][MACROS];
+  longint reference_cell_accesses [SCENARIOS];
+  longint design_cell_accesses [SCENARIOS];
+  longint reference_accesses [SCENARIOS][MACROS];
+  longint design_accesses [SCENARIOS][MACROS];
+  longint reference_writes [SCENARIOS][MACROS];
+  longint design_writes [SCENARIOS][MACROS];
+  longint design_pin_accesses [SCENARIOS][MACROS];
+  longint offered_winners [SCENARIOS];
+  longint waited_words [SCENARIOS];           // winner words whose bit 37 differs
 
   // MISMATCHES
   int port_mismatches = 0;
@@ -191,21 +207,22 @@ module lockstep_tb;
   int bench_errors = 0;
   int scenario_mismatches [SCENARIOS];
 
-  function automatic void port_mismatch(string signal, logic [63:0] r11_value, logic [63:0] r12_value);
+  function automatic void port_mismatch(string signal, logic [63:0] reference_value,
+                                        logic [63:0] design_value);
     port_mismatches++;
     scenario_mismatches[scenario_index]++;
     if (port_mismatches <= SHOWN)
-      $display("LOCKSTEP MISMATCH ports: %s cycle %0d %s 1.1 %h 1.2 %h", scenario, cycle, signal, r11_value,
-               r12_value);
+      $display("LOCKSTEP MISMATCH ports: %s cycle %0d %s %s %h %s %h", scenario, cycle, signal,
+               `REFERENCE_RELEASE, reference_value, `DESIGN_RELEASE, design_value);
   endfunction
 
-  function automatic void memory_mismatch(string moment, int macro, int row, logic [63:0] r11_value,
-                                          logic [63:0] r12_value);
+  function automatic void memory_mismatch(string moment, int macro, int row, logic [63:0] reference_value,
+                                          logic [63:0] design_value);
     memory_mismatches++;
     scenario_mismatches[scenario_index]++;
     if (memory_mismatches <= SHOWN)
-      $display("LOCKSTEP MISMATCH memory: %s cycle %0d %s macro %0d row %0d 1.1 %h 1.2 %h", scenario, cycle,
-               moment, macro, row, r11_value, r12_value);
+      $display("LOCKSTEP MISMATCH memory: %s cycle %0d %s macro %0d row %0d %s %h %s %h", scenario, cycle,
+               moment, macro, row, `REFERENCE_RELEASE, reference_value, `DESIGN_RELEASE, design_value);
   endfunction
 
   function automatic void enable_mismatch(string message);
@@ -227,131 +244,164 @@ module lockstep_tb;
 
   // PORT COMPARISON
   // scan_out is left out. The RTL ties it low, while a laid-out netlist drives it from the last
-  // flop of each scan chain, which toggles in functional mode and, in release 1.2, holds the stale
-  // words of read and hold registers that an accumulator access leaves out.
+  // flop of each scan chain, which toggles in functional mode and, from release 1.2 on, holds the
+  // stale words of read and hold registers that an accumulator access leaves out.
+  //
+  // Release 1.4 reports in bit 37 of a winner word whether the dump's scan waited, where release 1.3
+  // reads 0. With LOCKSTEP_WAITED that bit is left out while the reference's output register holds a
+  // winner word (res_last high), which it keeps after the word is taken until the next dump's first
+  // word loads. The bench checks the bit; here the winner words in which it differs are counted.
+  localparam logic [63:0] WAITED_BIT = 64'd1 << 37;
+
+  bit winner_offered = 1'b0;
+
+  // once per winner word, in the first cycle that the reference offers it
+  function automatic void count_winner();
+    bit offered;
+    offered = reference_res_valid === 1'b1 && reference_res_last === 1'b1;
+    if (offered && !winner_offered) begin
+      offered_winners[scenario_index]++;
+      if (reference_res_data[37] !== 1'b0)
+        bench_error($sformatf("release %s offers a winner word with bit 37 %b", `REFERENCE_RELEASE,
+                              reference_res_data[37]));
+      if (design_res_data[37] !== reference_res_data[37])
+        waited_words[scenario_index]++;
+    end
+    winner_offered = offered;
+  endfunction
+
   always @(negedge clk) begin
+    bit masked;
     if (comparing) begin
       port_checks[scenario_index]++;
-      if (r11_corr_ready !== r12_corr_ready)
-        port_mismatch("corr_ready", 64'(r11_corr_ready), 64'(r12_corr_ready));
-      if (r11_res_valid !== r12_res_valid)
-        port_mismatch("res_valid", 64'(r11_res_valid), 64'(r12_res_valid));
-      if (r11_res_last !== r12_res_last)
-        port_mismatch("res_last", 64'(r11_res_last), 64'(r12_res_last));
-      if (r11_res_data !== r12_res_data)
-        port_mismatch("res_data", r11_res_data, r12_res_data);
+      if (reference_corr_ready !== design_corr_ready)
+        port_mismatch("corr_ready", 64'(reference_corr_ready), 64'(design_corr_ready));
+      if (reference_res_valid !== design_res_valid)
+        port_mismatch("res_valid", 64'(reference_res_valid), 64'(design_res_valid));
+      if (reference_res_last !== design_res_last)
+        port_mismatch("res_last", 64'(reference_res_last), 64'(design_res_last));
+      masked = 1'b0;
+`ifdef LOCKSTEP_REFERENCE_1_3
+      count_winner();
+`endif
+`ifdef LOCKSTEP_WAITED
+      masked = reference_res_last === 1'b1;
+`endif
+      if (masked ? (reference_res_data & ~WAITED_BIT) !== (design_res_data & ~WAITED_BIT)
+                 : reference_res_data !== design_res_data)
+        port_mismatch("res_data", reference_res_data, design_res_data);
     end
   end
 
   always @(negedge ring_clk)
-    if (comparing && r11_ring_out !== r12_ring_out)
-      port_mismatch("ring_out", 64'(r11_ring_out), 64'(r12_ring_out));
+    if (comparing && reference_ring_out !== design_ring_out)
+      port_mismatch("ring_out", 64'(reference_ring_out), 64'(design_ring_out));
 
   // MACRO PINS
-  logic [MACROS-1:0] r11_enable;
-  logic [MACROS-1:0] r11_write;
-  logic [MACROS-1:0] r12_enable;
-  logic [MACROS-1:0] r12_write;
-  logic [MACROS-1:0] r12_clock;
+  logic [MACROS-1:0] reference_enable;
+  logic [MACROS-1:0] reference_write;
+  logic [MACROS-1:0] design_enable;
+  logic [MACROS-1:0] design_write;
+  logic [MACROS-1:0] design_clock;
 
-  assign r11_enable[0] = `R11_MACRO(0, low, A_MEN);
-  assign r11_enable[1] = `R11_MACRO(0, high, A_MEN);
-  assign r11_enable[2] = `R11_MACRO(1, low, A_MEN);
-  assign r11_enable[3] = `R11_MACRO(1, high, A_MEN);
-  assign r11_enable[4] = `R11_MACRO(2, low, A_MEN);
-  assign r11_enable[5] = `R11_MACRO(2, high, A_MEN);
-  assign r11_enable[6] = `R11_MACRO(3, low, A_MEN);
-  assign r11_enable[7] = `R11_MACRO(3, high, A_MEN);
+  assign reference_enable[0] = `REFERENCE_MACRO(0, low, A_MEN);
+  assign reference_enable[1] = `REFERENCE_MACRO(0, high, A_MEN);
+  assign reference_enable[2] = `REFERENCE_MACRO(1, low, A_MEN);
+  assign reference_enable[3] = `REFERENCE_MACRO(1, high, A_MEN);
+  assign reference_enable[4] = `REFERENCE_MACRO(2, low, A_MEN);
+  assign reference_enable[5] = `REFERENCE_MACRO(2, high, A_MEN);
+  assign reference_enable[6] = `REFERENCE_MACRO(3, low, A_MEN);
+  assign reference_enable[7] = `REFERENCE_MACRO(3, high, A_MEN);
 
-  assign r11_write[0] = `R11_MACRO(0, low, A_WEN);
-  assign r11_write[1] = `R11_MACRO(0, high, A_WEN);
-  assign r11_write[2] = `R11_MACRO(1, low, A_WEN);
-  assign r11_write[3] = `R11_MACRO(1, high, A_WEN);
-  assign r11_write[4] = `R11_MACRO(2, low, A_WEN);
-  assign r11_write[5] = `R11_MACRO(2, high, A_WEN);
-  assign r11_write[6] = `R11_MACRO(3, low, A_WEN);
-  assign r11_write[7] = `R11_MACRO(3, high, A_WEN);
+  assign reference_write[0] = `REFERENCE_MACRO(0, low, A_WEN);
+  assign reference_write[1] = `REFERENCE_MACRO(0, high, A_WEN);
+  assign reference_write[2] = `REFERENCE_MACRO(1, low, A_WEN);
+  assign reference_write[3] = `REFERENCE_MACRO(1, high, A_WEN);
+  assign reference_write[4] = `REFERENCE_MACRO(2, low, A_WEN);
+  assign reference_write[5] = `REFERENCE_MACRO(2, high, A_WEN);
+  assign reference_write[6] = `REFERENCE_MACRO(3, low, A_WEN);
+  assign reference_write[7] = `REFERENCE_MACRO(3, high, A_WEN);
 
-  assign r12_enable[0] = `R12_MACRO_0(A_MEN);
-  assign r12_enable[1] = `R12_MACRO_1(A_MEN);
-  assign r12_enable[2] = `R12_MACRO_2(A_MEN);
-  assign r12_enable[3] = `R12_MACRO_3(A_MEN);
-  assign r12_enable[4] = `R12_MACRO_4(A_MEN);
-  assign r12_enable[5] = `R12_MACRO_5(A_MEN);
-  assign r12_enable[6] = `R12_MACRO_6(A_MEN);
-  assign r12_enable[7] = `R12_MACRO_7(A_MEN);
+  assign design_enable[0] = `DESIGN_MACRO_0(A_MEN);
+  assign design_enable[1] = `DESIGN_MACRO_1(A_MEN);
+  assign design_enable[2] = `DESIGN_MACRO_2(A_MEN);
+  assign design_enable[3] = `DESIGN_MACRO_3(A_MEN);
+  assign design_enable[4] = `DESIGN_MACRO_4(A_MEN);
+  assign design_enable[5] = `DESIGN_MACRO_5(A_MEN);
+  assign design_enable[6] = `DESIGN_MACRO_6(A_MEN);
+  assign design_enable[7] = `DESIGN_MACRO_7(A_MEN);
 
-  assign r12_write[0] = `R12_MACRO_0(A_WEN);
-  assign r12_write[1] = `R12_MACRO_1(A_WEN);
-  assign r12_write[2] = `R12_MACRO_2(A_WEN);
-  assign r12_write[3] = `R12_MACRO_3(A_WEN);
-  assign r12_write[4] = `R12_MACRO_4(A_WEN);
-  assign r12_write[5] = `R12_MACRO_5(A_WEN);
-  assign r12_write[6] = `R12_MACRO_6(A_WEN);
-  assign r12_write[7] = `R12_MACRO_7(A_WEN);
+  assign design_write[0] = `DESIGN_MACRO_0(A_WEN);
+  assign design_write[1] = `DESIGN_MACRO_1(A_WEN);
+  assign design_write[2] = `DESIGN_MACRO_2(A_WEN);
+  assign design_write[3] = `DESIGN_MACRO_3(A_WEN);
+  assign design_write[4] = `DESIGN_MACRO_4(A_WEN);
+  assign design_write[5] = `DESIGN_MACRO_5(A_WEN);
+  assign design_write[6] = `DESIGN_MACRO_6(A_WEN);
+  assign design_write[7] = `DESIGN_MACRO_7(A_WEN);
 
-  assign r12_clock[0] = `R12_MACRO_0(A_CLK);
-  assign r12_clock[1] = `R12_MACRO_1(A_CLK);
-  assign r12_clock[2] = `R12_MACRO_2(A_CLK);
-  assign r12_clock[3] = `R12_MACRO_3(A_CLK);
-  assign r12_clock[4] = `R12_MACRO_4(A_CLK);
-  assign r12_clock[5] = `R12_MACRO_5(A_CLK);
-  assign r12_clock[6] = `R12_MACRO_6(A_CLK);
-  assign r12_clock[7] = `R12_MACRO_7(A_CLK);
+  assign design_clock[0] = `DESIGN_MACRO_0(A_CLK);
+  assign design_clock[1] = `DESIGN_MACRO_1(A_CLK);
+  assign design_clock[2] = `DESIGN_MACRO_2(A_CLK);
+  assign design_clock[3] = `DESIGN_MACRO_3(A_CLK);
+  assign design_clock[4] = `DESIGN_MACRO_4(A_CLK);
+  assign design_clock[5] = `DESIGN_MACRO_5(A_CLK);
+  assign design_clock[6] = `DESIGN_MACRO_6(A_CLK);
+  assign design_clock[7] = `DESIGN_MACRO_7(A_CLK);
 
   // Each macro's own clock edge, where its model takes A_MEN. These counts must equal the ones
   // taken at clk below, or the two samplings disagree on the netlist's clock tree.
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_pin
-    always @(posedge r12_clock[macro])
-      if (comparing && r12_enable[macro])
-        r12_pin_accesses[scenario_index][macro]++;
+    always @(posedge design_clock[macro])
+      if (comparing && design_enable[macro])
+        design_pin_accesses[scenario_index][macro]++;
   end
 
   // MACRO WORDS
-  function automatic logic [63:0] r11_word(int macro, int row);
+  function automatic logic [63:0] reference_word(int macro, int row);
     case (macro)
-      0: return `R11_MACRO(0, low, i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      1: return `R11_MACRO(0, high, i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      2: return `R11_MACRO(1, low, i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      3: return `R11_MACRO(1, high, i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      4: return `R11_MACRO(2, low, i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      5: return `R11_MACRO(2, high, i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      6: return `R11_MACRO(3, low, i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      default: return `R11_MACRO(3, high, i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      0: return `REFERENCE_MACRO(0, low, i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      1: return `REFERENCE_MACRO(0, high, i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      2: return `REFERENCE_MACRO(1, low, i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      3: return `REFERENCE_MACRO(1, high, i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      4: return `REFERENCE_MACRO(2, low, i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      5: return `REFERENCE_MACRO(2, high, i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      6: return `REFERENCE_MACRO(3, low, i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      default: return `REFERENCE_MACRO(3, high, i_SRAM_1P_behavioral_bm_bist.memory[row]);
     endcase
   endfunction
 
-  function automatic logic [63:0] r12_word(int macro, int row);
+  function automatic logic [63:0] design_word(int macro, int row);
     case (macro)
-      0: return `R12_MACRO_0(i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      1: return `R12_MACRO_1(i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      2: return `R12_MACRO_2(i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      3: return `R12_MACRO_3(i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      4: return `R12_MACRO_4(i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      5: return `R12_MACRO_5(i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      6: return `R12_MACRO_6(i_SRAM_1P_behavioral_bm_bist.memory[row]);
-      default: return `R12_MACRO_7(i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      0: return `DESIGN_MACRO_0(i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      1: return `DESIGN_MACRO_1(i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      2: return `DESIGN_MACRO_2(i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      3: return `DESIGN_MACRO_3(i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      4: return `DESIGN_MACRO_4(i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      5: return `DESIGN_MACRO_5(i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      6: return `DESIGN_MACRO_6(i_SRAM_1P_behavioral_bm_bist.memory[row]);
+      default: return `DESIGN_MACRO_7(i_SRAM_1P_behavioral_bm_bist.memory[row]);
     endcase
   endfunction
 
   function automatic void compare_memories(string moment);
-    logic [63:0] r11_value;
-    logic [63:0] r12_value;
+    logic [63:0] reference_value;
+    logic [63:0] design_value;
     memory_checks[scenario_index]++;
     for (int macro = 0; macro < MACROS; macro++)
       for (int row = 0; row < ROWS; row++) begin
-        r11_value = r11_word(macro, row);
-        r12_value = r12_word(macro, row);
-        if (r11_value !== r12_value)
-          memory_mismatch(moment, macro, row, r11_value, r12_value);
+        reference_value = reference_word(macro, row);
+        design_value = design_word(macro, row);
+        if (reference_value !== design_value)
+          memory_mismatch(moment, macro, row, reference_value, design_value);
       end
   endfunction
 
   // EXPECTED ENABLES
   // Accesses of one cell, one bit each: partial read (E0), accumulator read (E1), partial write
-  // (E6) and accumulator write (E7). Release 1.1 enables all eight macros for all four. Release 1.2
-  // enables a macro for the accumulator accesses only when it holds the cell's closing offset and
-  // the window is counted.
+  // (E6) and accumulator write (E7). Release 1.1 enables all eight macros for all four. From release
+  // 1.2 on a macro is enabled for the accumulator accesses only when it holds the cell's closing
+  // offset and the window is counted.
   localparam logic [3:0] ALL_ACCESSES = 4'b1111;
   localparam logic [3:0] PARTIAL_ACCESSES = 4'b0101;
 
@@ -370,35 +420,46 @@ module lockstep_tb;
     return PARTIAL_ACCESSES;
   endfunction
 
+  function automatic logic [3:0] expected_reference_accesses(int macro, logic [4:0] offset, bit discard);
+`ifdef LOCKSTEP_REFERENCE_1_3
+    return expected_accesses(macro, offset, discard);
+`else
+    return ALL_ACCESSES;
+`endif
+  endfunction
+
   function automatic int ones(logic [3:0] accesses);
     return int'(accesses[0]) + int'(accesses[1]) + int'(accesses[2]) + int'(accesses[3]);
   endfunction
 
   // CELLS IN THE PIPELINE
-  // One record for each stage bit of release 1.1's sequencer; a record moves with its cell.
+  // One record for each stage bit of the reference's sequencer; a record moves with its cell.
   bit         cell_open [POSITIONS];
   logic [7:0] cell_index [POSITIONS];
   logic [4:0] cell_offset [POSITIONS];
   bit         cell_discard [POSITIONS];
-  logic [3:0] r11_seen [POSITIONS][MACROS];
-  logic [3:0] r12_seen [POSITIONS][MACROS];
+  logic [3:0] reference_seen [POSITIONS][MACROS];
+  logic [3:0] design_seen [POSITIONS][MACROS];
 
   function automatic void close_cell(int position);
     logic [3:0] expected;
+    logic [3:0] reference_expected;
     string window;
     window = cell_discard[position] ? "discarded" : "counted";
     cells[scenario_index]++;
     for (int macro = 0; macro < MACROS; macro++) begin
       expected = expected_accesses(macro, cell_offset[position], cell_discard[position]);
-      r11_cell_accesses[scenario_index] += longint'(ones(r11_seen[position][macro]));
-      r12_cell_accesses[scenario_index] += longint'(ones(r12_seen[position][macro]));
-      if (r11_seen[position][macro] !== ALL_ACCESSES)
-        bench_error($sformatf("release 1.1 enabled macro %0d for accesses %b of cell %0d, not all four", macro,
-                              r11_seen[position][macro], cell_index[position]));
-      if (r12_seen[position][macro] !== expected)
+      reference_cell_accesses[scenario_index] += longint'(ones(reference_seen[position][macro]));
+      design_cell_accesses[scenario_index] += longint'(ones(design_seen[position][macro]));
+      reference_expected = expected_reference_accesses(macro, cell_offset[position], cell_discard[position]);
+      if (reference_seen[position][macro] !== reference_expected)
+        bench_error($sformatf("release %s enabled macro %0d for accesses %b of cell %0d, %b expected",
+                              `REFERENCE_RELEASE, macro, reference_seen[position][macro], cell_index[position],
+                              reference_expected));
+      if (design_seen[position][macro] !== expected)
         enable_mismatch($sformatf("cell %0d offset %0d (%s) macro %0d: %0d enables, %0d expected (accesses %b, expected %b)",
                                   cell_index[position], cell_offset[position], window, macro,
-                                  ones(r12_seen[position][macro]), ones(expected), r12_seen[position][macro],
+                                  ones(design_seen[position][macro]), ones(expected), design_seen[position][macro],
                                   expected));
     end
     cell_open[position] = 1'b0;
@@ -409,20 +470,20 @@ module lockstep_tb;
     int access;
     int position;
     int found;
-    stage = `R11_SEQUENCER.stage;
+    stage = `REFERENCE_SEQUENCER.stage;
     if (comparing) begin
 
       // every enabled edge at the pins
       for (int macro = 0; macro < MACROS; macro++) begin
-        if (r11_enable[macro]) begin
-          r11_accesses[scenario_index][macro]++;
-          if (r11_write[macro])
-            r11_writes[scenario_index][macro]++;
+        if (reference_enable[macro]) begin
+          reference_accesses[scenario_index][macro]++;
+          if (reference_write[macro])
+            reference_writes[scenario_index][macro]++;
         end
-        if (r12_enable[macro]) begin
-          r12_accesses[scenario_index][macro]++;
-          if (r12_write[macro])
-            r12_writes[scenario_index][macro]++;
+        if (design_enable[macro]) begin
+          design_accesses[scenario_index][macro]++;
+          if (design_write[macro])
+            design_writes[scenario_index][macro]++;
         end
       end
 
@@ -442,12 +503,12 @@ module lockstep_tb;
         position = 0;
         found++;
         cell_open[0] = 1'b1;
-        cell_index[0] = `R11_SEQUENCER.read_cell;
-        cell_offset[0] = `R11_SEQUENCER.read_offset;
-        cell_discard[0] = `R11_SEQUENCER.read_discard;
+        cell_index[0] = `REFERENCE_SEQUENCER.read_cell;
+        cell_offset[0] = `REFERENCE_SEQUENCER.read_offset;
+        cell_discard[0] = `REFERENCE_SEQUENCER.read_discard;
         for (int macro = 0; macro < MACROS; macro++) begin
-          r11_seen[0][macro] = '0;
-          r12_seen[0][macro] = '0;
+          reference_seen[0][macro] = '0;
+          design_seen[0][macro] = '0;
         end
       end
       if (stage[1]) begin
@@ -466,17 +527,19 @@ module lockstep_tb;
         found++;
       end
       if (found > 1)
-        bench_error($sformatf("release 1.1 makes %0d cell accesses in one cycle (stage %b)", found, stage));
+        bench_error($sformatf("release %s makes %0d cell accesses in one cycle (stage %b)", `REFERENCE_RELEASE,
+                              found, stage));
 
-      if (`R11_SEQUENCER.sram_enable) begin
+      if (`REFERENCE_SEQUENCER.sram_enable) begin
         // the clear and the dump scan enable every macro
-        if (access < 0 && r12_enable !== '1)
-          enable_mismatch($sformatf("clear or scan access with macros %b enabled, all expected", r12_enable));
+        if (access < 0 && design_enable !== '1)
+          enable_mismatch($sformatf("clear or scan access with macros %b enabled, all expected", design_enable));
       end else begin
         if (access >= 0)
-          bench_error($sformatf("release 1.1 has stage %b and no memory access", stage));
-        if (r12_enable !== '0)
-          enable_mismatch($sformatf("macros %b enabled where release 1.1 makes no access", r12_enable));
+          bench_error($sformatf("release %s has stage %b and no memory access", `REFERENCE_RELEASE, stage));
+        if (design_enable !== '0)
+          enable_mismatch($sformatf("macros %b enabled where release %s makes no access", design_enable,
+                                    `REFERENCE_RELEASE));
       end
 
       if (access >= 0) begin
@@ -484,15 +547,17 @@ module lockstep_tb;
           bench_error($sformatf("access %0d of a cell that never had a partial read", access));
         end else begin
           for (int macro = 0; macro < MACROS; macro++) begin
-            r11_seen[position][macro][access] = r11_enable[macro];
-            r12_seen[position][macro][access] = r12_enable[macro];
+            reference_seen[position][macro][access] = reference_enable[macro];
+            design_seen[position][macro][access] = design_enable[macro];
           end
-          if (access == 1 && (`R11_SEQUENCER.read_offset !== cell_offset[1]
-                              || `R11_SEQUENCER.read_discard !== cell_discard[1]))
-            bench_error("release 1.1 changed read_offset or read_discard between E0 and E1");
-          if (access == 3 && (`R11_SEQUENCER.write_offset !== cell_offset[7]
-                              || `R11_SEQUENCER.write_discard !== cell_discard[7]))
-            bench_error("release 1.1's write_offset or write_discard at E7 is not the cell's");
+          if (access == 1 && (`REFERENCE_SEQUENCER.read_offset !== cell_offset[1]
+                              || `REFERENCE_SEQUENCER.read_discard !== cell_discard[1]))
+            bench_error($sformatf("release %s changed read_offset or read_discard between E0 and E1",
+                                  `REFERENCE_RELEASE));
+          if (access == 3 && (`REFERENCE_SEQUENCER.write_offset !== cell_offset[7]
+                              || `REFERENCE_SEQUENCER.write_discard !== cell_discard[7]))
+            bench_error($sformatf("release %s's write_offset or write_discard at E7 is not the cell's",
+                                  `REFERENCE_RELEASE));
           if (access == 3)
             close_cell(7);
         end
@@ -505,18 +570,18 @@ module lockstep_tb;
         cell_offset[p] = cell_offset[p - 1];
         cell_discard[p] = cell_discard[p - 1];
         for (int macro = 0; macro < MACROS; macro++) begin
-          r11_seen[p][macro] = r11_seen[p - 1][macro];
-          r12_seen[p][macro] = r12_seen[p - 1][macro];
+          reference_seen[p][macro] = reference_seen[p - 1][macro];
+          design_seen[p][macro] = design_seen[p - 1][macro];
         end
       end
       cell_open[0] = 1'b0;
 
       // dumps
-      if (`R11_SEQUENCER.scan_start) begin
+      if (`REFERENCE_SEQUENCER.scan_start) begin
         scans[scenario_index]++;
         compare_memories("scan start");
       end
-      if (r11_res_valid && res_ready && r11_res_last)
+      if (reference_res_valid && res_ready && reference_res_last)
         winner_words[scenario_index]++;
     end
   end
@@ -539,7 +604,7 @@ module lockstep_tb;
   int    res_percent = 50;
 
   always @(posedge clk)
-    corr_taken <= corr_valid && r11_corr_ready;
+    corr_taken <= corr_valid && reference_corr_ready;
 
   always @(negedge clk) begin
     if (corr_taken)
@@ -724,11 +789,11 @@ module lockstep_tb;
     @(posedge clk);
     #2;
     rst_n = 1'b1;
-    while (r11_corr_ready !== 1'b1 && waited < 2000) begin
+    while (reference_corr_ready !== 1'b1 && waited < 2000) begin
       @(negedge clk);
       waited++;
     end
-    if (r11_corr_ready !== 1'b1)
+    if (reference_corr_ready !== 1'b1)
       bench_error("corr_ready never rose after the reset");
     traffic_ms = 0;
   endtask
@@ -752,8 +817,8 @@ module lockstep_tb;
     while (quiet < 64 && waited < DRAIN_LIMIT) begin
       @(negedge clk);
       waited++;
-      if (`R11_SEQUENCER.stage == '0 && !`R11_SEQUENCER.sram_enable && !r11_res_valid && !offering
-          && stimulus_q.size() == 0 && !holding)
+      if (`REFERENCE_SEQUENCER.stage == '0 && !`REFERENCE_SEQUENCER.sram_enable && !reference_res_valid
+          && !offering && stimulus_q.size() == 0 && !holding)
         quiet++;
       else
         quiet = 0;
@@ -781,17 +846,17 @@ module lockstep_tb;
   endfunction
 
   task automatic end_scenario();
-    longint r11_total = 0;
-    longint r12_total = 0;
+    longint reference_total = 0;
+    longint design_total = 0;
     traffic_stop();
     wait_idle();
     compare_memories("end");
     for (int macro = 0; macro < MACROS; macro++) begin
-      r11_total += r11_accesses[scenario_index][macro];
-      r12_total += r12_accesses[scenario_index][macro];
-      if (r12_pin_accesses[scenario_index][macro] != r12_accesses[scenario_index][macro])
+      reference_total += reference_accesses[scenario_index][macro];
+      design_total += design_accesses[scenario_index][macro];
+      if (design_pin_accesses[scenario_index][macro] != design_accesses[scenario_index][macro])
         enable_mismatch($sformatf("macro %0d: %0d enables at its own clock edges, %0d at clk", macro,
-                                  r12_pin_accesses[scenario_index][macro], r12_accesses[scenario_index][macro]));
+                                  design_pin_accesses[scenario_index][macro], design_accesses[scenario_index][macro]));
     end
 
     // a scenario that compared nothing fails
@@ -809,9 +874,14 @@ module lockstep_tb;
              scenario, cycle - scenario_start, port_checks[scenario_index], cells[scenario_index],
              cells_cut[scenario_index], scans[scenario_index], winner_words[scenario_index],
              memory_checks[scenario_index], scenario_mismatches[scenario_index]);
-    $display("LOCKSTEP scenario %s: macro accesses 1.1 %0d, 1.2 %0d; accesses per cell 1.1 %0.4f, 1.2 %0.4f",
-             scenario, r11_total, r12_total, per_cell(r11_cell_accesses[scenario_index], cells[scenario_index]),
-             per_cell(r12_cell_accesses[scenario_index], cells[scenario_index]));
+    $display("LOCKSTEP scenario %s: macro accesses %s %0d, %s %0d; accesses per cell %s %0.4f, %s %0.4f",
+             scenario, `REFERENCE_RELEASE, reference_total, `DESIGN_RELEASE, design_total, `REFERENCE_RELEASE,
+             per_cell(reference_cell_accesses[scenario_index], cells[scenario_index]), `DESIGN_RELEASE,
+             per_cell(design_cell_accesses[scenario_index], cells[scenario_index]));
+`ifdef LOCKSTEP_REFERENCE_1_3
+    $display("LOCKSTEP scenario %s: bit 37 differs in %0d of %0d winner words", scenario,
+             waited_words[scenario_index], offered_winners[scenario_index]);
+`endif
     scenarios_done++;
   endtask
 
@@ -923,15 +993,15 @@ module lockstep_tb;
     signal_cell = 11;
     host_cells = 12;
     traffic_on = 1'b1;
-    while (r11_res_valid !== 1'b1 && waited < 20000) begin
+    while (reference_res_valid !== 1'b1 && waited < 20000) begin
       @(negedge clk);
       waited++;
     end
     res_mode = 2;
     wait_cycles(2600);
-    if (r11_corr_ready !== 1'b0 || scans[scenario_index] != 1)
+    if (reference_corr_ready !== 1'b0 || scans[scenario_index] != 1)
       bench_error($sformatf("the next scan is not waiting for the held words (%0d dumps, corr_ready %b)",
-                            scans[scenario_index], r11_corr_ready));
+                            scans[scenario_index], reference_corr_ready));
     res_mode = 1;
     res_percent = 20;
     wait_cycles(1500);
@@ -956,7 +1026,7 @@ module lockstep_tb;
     engine_reset(random_range(2, 20));
     wait_scans(base + 1, 30000, "after the first reset");
 
-    while (r11_res_valid !== 1'b1 && waited < 20000) begin
+    while (reference_res_valid !== 1'b1 && waited < 20000) begin
       @(negedge clk);
       waited++;
     end
@@ -971,44 +1041,59 @@ module lockstep_tb;
 
   // REPORT
   task automatic report();
-    longint r11_reads;
-    longint r12_reads;
-    longint r11_total;
-    longint r12_total;
-    longint r11_write_total;
-    longint r12_write_total;
-    longint r11_all = 0;
-    longint r12_all = 0;
-    longint r11_cell_all = 0;
-    longint r12_cell_all = 0;
+    longint reference_reads;
+    longint design_reads;
+    longint reference_total;
+    longint design_total;
+    longint reference_write_total;
+    longint design_write_total;
+    longint reference_all = 0;
+    longint design_all = 0;
+    longint reference_cell_all = 0;
+    longint design_cell_all = 0;
     longint cell_all = 0;
+    longint waited_all = 0;
+    longint offered_all = 0;
     for (int macro = 0; macro < MACROS; macro++) begin
-      r11_total = 0;
-      r12_total = 0;
-      r11_write_total = 0;
-      r12_write_total = 0;
+      reference_total = 0;
+      design_total = 0;
+      reference_write_total = 0;
+      design_write_total = 0;
       for (int s = 0; s < SCENARIOS; s++) begin
-        r11_total += r11_accesses[s][macro];
-        r12_total += r12_accesses[s][macro];
-        r11_write_total += r11_writes[s][macro];
-        r12_write_total += r12_writes[s][macro];
+        reference_total += reference_accesses[s][macro];
+        design_total += design_accesses[s][macro];
+        reference_write_total += reference_writes[s][macro];
+        design_write_total += design_writes[s][macro];
       end
-      r11_reads = r11_total - r11_write_total;
-      r12_reads = r12_total - r12_write_total;
-      r11_all += r11_total;
-      r12_all += r12_total;
-      $display("LOCKSTEP macro %0d: accesses 1.1 %0d (%0d reads, %0d writes), 1.2 %0d (%0d reads, %0d writes)",
-               macro, r11_total, r11_reads, r11_write_total, r12_total, r12_reads, r12_write_total);
+      reference_reads = reference_total - reference_write_total;
+      design_reads = design_total - design_write_total;
+      reference_all += reference_total;
+      design_all += design_total;
+      $display("LOCKSTEP macro %0d: accesses %s %0d (%0d reads, %0d writes), %s %0d (%0d reads, %0d writes)",
+               macro, `REFERENCE_RELEASE, reference_total, reference_reads, reference_write_total,
+               `DESIGN_RELEASE, design_total, design_reads, design_write_total);
     end
     for (int s = 0; s < SCENARIOS; s++) begin
       cell_all += cells[s];
-      r11_cell_all += r11_cell_accesses[s];
-      r12_cell_all += r12_cell_accesses[s];
+      reference_cell_all += reference_cell_accesses[s];
+      design_cell_all += design_cell_accesses[s];
     end
-    $display("LOCKSTEP accesses 1.1 %0d, 1.2 %0d", r11_all, r12_all);
+    $display("LOCKSTEP accesses %s %0d, %s %0d", `REFERENCE_RELEASE, reference_all, `DESIGN_RELEASE,
+             design_all);
     $display("LOCKSTEP cells %0d", cell_all);
-    $display("LOCKSTEP accesses_per_cell_1_1 %0.4f", per_cell(r11_cell_all, cell_all));
-    $display("LOCKSTEP accesses_per_cell %0.4f", per_cell(r12_cell_all, cell_all));
+    $display("LOCKSTEP accesses_per_cell_%s %0.4f", `REFERENCE_KEY, per_cell(reference_cell_all, cell_all));
+    $display("LOCKSTEP accesses_per_cell %0.4f", per_cell(design_cell_all, cell_all));
+`ifdef LOCKSTEP_REFERENCE_1_3
+    for (int s = 0; s < SCENARIOS; s++) begin
+      waited_all += waited_words[s];
+      offered_all += offered_winners[s];
+    end
+    $display("LOCKSTEP waited: bit 37 differs in %0d of %0d winner words", waited_all, offered_all);
+`endif
+`ifdef LOCKSTEP_WAITED
+    if (waited_all == 0)
+      bench_error("bit 37 differs in no winner word, so its mask was never needed");
+`endif
     $display("LOCKSTEP mismatches: ports %0d, memory %0d, enables %0d, bench %0d", port_mismatches,
              memory_mismatches, enable_mismatches, bench_errors);
     if (scenarios_done != SCENARIOS)
