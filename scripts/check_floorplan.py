@@ -246,9 +246,10 @@ def tie_net(net):
 
 
 def spare_flops(check, block):
-    """Scan flops that carry the spare prefix and are wired to nothing but ties. A prefixed flop with an
-    input off a tie net or a loaded output is a miss and stays in the scan checks."""
+    """Scan flops that carry the spare prefix and are wired to nothing but ties, and the prefixed flops that
+    are wired, with their wiring. A wired one stays in the scan checks and must be on a chain."""
     spares = set()
+    wired_spares = {}
     for inst in block.getInsts():
         if not inst.getName().startswith(SPARE_PREFIX) or not inst.getMaster().getName().startswith("sg13g2_sdf"):
             continue
@@ -261,11 +262,13 @@ def spare_flops(check, block):
                 wired.append(f"{iterm.getMTerm().getName()} on {net.getName() if net else 'no net'}")
             elif iterm.isOutputSignal() and net is not None and (net.getBTerms() or len(net.getITerms()) > 1):
                 wired.append(f"{iterm.getMTerm().getName()} drives {net.getName()}")
-        if check.expect(not wired, f"{inst.getName()} has the spare prefix but is wired: {', '.join(wired)}"):
+        if wired:
+            wired_spares[inst.getName()] = wired
+        else:
             spares.add(inst.getName())
     if spares:
         check.note(f"{len(spares)} spare flops left out of the scan checks")
-    return spares
+    return spares, wired_spares
 
 
 def check_scan(check, block, spares):
@@ -328,12 +331,13 @@ def next_in_chain(net, depth=0):
     return None
 
 
-def check_chains(check, block, spares):
+def check_chains(check, block, spares, wired_spares):
     """Nine chains from scan_in[k] to scan_out[k]: 0 to 7 on clk and balanced, 8 on ring_clk, every
     scan flop in one chain, and no chain ending on a synchronizer's first stage."""
     ports = {bterm.getName().replace("\\", ""): bterm for bterm in block.getBTerms()}
     in_chains = set()
     lengths = {}
+    chain_of = {}
     for index in range(CHAINS):
         start = ports.get(f"scan_in[{index}]")
         if not check.expect(start is not None and start.getNet() is not None, f"scan_in[{index}] has no net"):
@@ -347,6 +351,7 @@ def check_chains(check, block, spares):
                 check.expect(False, f"chain {index} comes back to {inst.getName()}")
                 break
             in_chains.add(inst.getName())
+            chain_of[inst.getName()] = index
             flops.append(inst)
             clock = clock_port(inst.findITerm("CLK").getNet())
             check.expect(clock == wanted, f"chain {index}: {inst.getName()} is clocked by {clock}, not {wanted}")
@@ -360,6 +365,11 @@ def check_chains(check, block, spares):
     scan_flops = {inst.getName() for inst in block.getInsts()
                   if inst.getMaster().getName().startswith("sg13g2_sdf") and inst.getName() not in spares}
     check.expect(scan_flops == in_chains, f"{len(scan_flops - in_chains)} scan flops are in no chain")
+    for name, wired in sorted(wired_spares.items()):
+        check.expect(name in chain_of, f"{name} has the spare prefix but is wired and on no chain: {', '.join(wired)}")
+    stitched = [f"{name} (chain {chain_of[name]})" for name in sorted(wired_spares) if name in chain_of]
+    if stitched:
+        check.note(f"{len(stitched)} used spare flops on chains: {', '.join(stitched)}")
     clock_lengths = [lengths.get(index, 0) for index in range(CHAINS - 1)]
     check.expect(max(clock_lengths) - min(clock_lengths) <= 1, f"chains 0 to 7 are not balanced: {clock_lengths}")
     check.note(f"scan chains of {', '.join(str(lengths.get(index, 0)) for index in range(CHAINS))} flops")
@@ -647,9 +657,9 @@ def main():
     array = check_macros(check, block, core, keepout)
     if array:
         check_pins(check, block, die, array)
-    spares = spare_flops(check, block)
+    spares, wired_spares = spare_flops(check, block)
     check_scan(check, block, spares)
-    check_chains(check, block, spares)
+    check_chains(check, block, spares, wired_spares)
     check_layers(check, block, settings)
     if args.abstract:
         check_abstract(check, block, die, keepout, args.abstract)

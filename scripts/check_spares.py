@@ -16,6 +16,9 @@ SUPPLY = ("POWER", "GROUND")
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 FLIPPED = {"R0": False, "MY": False, "MX": True, "R180": True}
 ITEMS = ["plan", "places", "overlaps", "fences", "supplies", "ties", "outputs", "reach"]
+CLOCK_PIN = "CLK"
+SCAN_ENABLE_PIN = "SCE"
+SCAN_DATA_PIN = "SCD"
 
 
 class Check:
@@ -101,6 +104,29 @@ def read_plan(path):
     return summary, clusters, cells, loads
 
 
+def read_used(path):
+    """Spares that a fix plan binds, each with the nets that the plan puts its pins on, and the spares that
+    it binds more than once."""
+    fix = json.loads(Path(path).read_text())
+    used = {}
+    repeated = []
+    for entry in list(fix["registers"].values()) + fix["cells"]:
+        if entry["spare"] in used:
+            repeated.append(entry["spare"])
+        used[entry["spare"]] = {}
+    for register in fix["registers"].values():
+        used[register["spare"]][CLOCK_PIN] = register["clock"]["net"]
+        used[register["spare"]][SCAN_ENABLE_PIN] = register["scan_enable"]["net"]
+    for edit in fix["scan_edits"]:
+        if edit["flop"] in used:
+            used[edit["flop"]][SCAN_DATA_PIN] = edit["scan_data_from"]
+    for net, entry in fix["nets"].items():
+        for inst, pin in entry["pins"]:
+            if inst in used:
+                used[inst][pin] = net
+    return used, repeated
+
+
 # PLAN
 def check_plan(check, summary, clusters, cells):
     spares = sum(len(cluster["spares"]) for cluster in clusters.values())
@@ -116,6 +142,18 @@ def check_plan(check, summary, clusters, cells):
             check.expect("plan", cell["master"] == TIE_ROLES[cell["role"]], f"plan tie {name} is {cell['master']}")
             check.expect("plan", len(cell["loads"]) <= TIE_FANOUT,
                          f"plan tie {name} has {len(cell['loads'])} loads, over {TIE_FANOUT}")
+
+
+def check_used_plan(check, used, repeated, cells, selected):
+    for name in sorted(set(repeated)):
+        check.expect("used", False, f"the fix plan binds {name} more than once")
+    for name in sorted(used):
+        cell = cells.get(name)
+        if not check.expect("used", cell is not None and cell["role"] not in TIE_ROLES,
+                            f"the fix plan binds {name}, which is no spare of the plan"):
+            continue
+        if cell["cluster"] not in selected:
+            check.note(f"used spare {name} belongs to an unchecked cluster")
 
 
 # PLACES
@@ -235,16 +273,81 @@ def check_fences(check, block, found, clusters, cells):
 
 
 # TIES AND OUTPUTS
-def check_ties(check, block, found, clusters, cells, loads, selected):
+def driven(net):
+    """True when the net is driven by one cell output or by an input port."""
+    if net is None or net.getSigType() in SUPPLY:
+        return False
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+    return len(drivers) + len(ports) == 1
+
+
+def on_tie(net, cells, tie_nets):
+    if net is None:
+        return False
+    drivers = [iterm.getInst().getName() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return net.getName() in tie_nets or any(driver in cells and cells[driver]["role"] in TIE_ROLES for driver in drivers)
+
+
+def check_tied(check, name, pin, net, cell, cells, loads):
+    """One spare input on the tie of its cluster that the plan gives it."""
+    role = "tiehi" if pin in TIE_HIGH_PINS else "tielo"
+    planned = loads.get((name, pin))
+    check.expect("ties", planned is not None and cells[planned]["role"] == role,
+                 f"the plan ties {name}/{pin} to {planned}, not a {role} of its cluster")
+    drivers = [other for other in (net.getITerms() if net else []) if other.isOutputSignal()]
+    driver = drivers[0].getInst().getName() if len(drivers) == 1 and not net.getBTerms() else None
+    if not check.expect("ties", driver is not None, f"input {name}/{pin} is on "
+                        f"{'net ' + net.getName() if net else 'no net'}, not driven by one tie"):
+        return
+    owner = cells.get(driver)
+    check.expect("ties", owner is not None and owner["role"] == role and owner["cluster"] == cell["cluster"],
+                 f"input {name}/{pin} is driven by {driver}, not by a {role} of {cell['cluster']}")
+    check.expect("ties", driver == planned, f"input {name}/{pin} is on {driver}'s net, the plan has {planned}")
+
+
+def check_used(check, name, inst, cells, loads, tie_nets, planned_nets):
+    """A spare that the fix binds: signal inputs off every tie, outputs loaded, the reset on its tie-high, and
+    each pin on the net that the fix plan gives it."""
+    cell = cells[name]
+    for iterm in inst.getITerms():
+        pin = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        if iterm.getSigType() in SUPPLY:
+            continue
+        if iterm.isOutputSignal():
+            connected = net is not None and (net.getBTerms() or len(net.getITerms()) > 1)
+            check.expect("used", connected, f"output {name}/{pin} of a used spare drives nothing")
+        elif pin in TIE_HIGH_PINS:
+            check_tied(check, name, pin, net, cell, cells, loads)
+        elif iterm.isInputSignal():
+            if not check.expect("used", not on_tie(net, cells, tie_nets),
+                                f"input {name}/{pin} of a used spare is still on tie net {net and net.getName()}"):
+                continue
+            check.expect("used", driven(net), f"input {name}/{pin} of a used spare is on "
+                         f"{'net ' + net.getName() if net else 'no net'}, not driven by one output or port")
+        wanted = planned_nets.get(pin)
+        if wanted is not None:
+            check.expect("used", net is not None and net.getName().replace("\\", "") == wanted,
+                         f"{name}/{pin} is on {net.getName() if net else 'no net'}, the fix plan has {wanted}")
+
+
+def check_ties(check, block, found, clusters, cells, loads, selected, used=None):
     largest = 0
+    fixing = used is not None
+    used = used or {}
     for cluster_name in selected:
         for tie_name in clusters[cluster_name]["ties"]:
             tie = cells[tie_name]
             inst = found.get(tie_name)
             if inst is None:
                 continue
+            # Used spares take their pins off the tie nets, all but the flops' resets.
+            expected = {load for load in tie["loads"] if load[0] not in used or load[1] in TIE_HIGH_PINS}
             outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
             net = outputs[0].getNet() if len(outputs) == 1 else None
+            if net is None and fixing and not expected:
+                continue
             if not check.expect("ties", net is not None, f"tie {tie_name} drives no net"):
                 continue
             check.expect("ties", net.getName() == tie["net"], f"tie {tie_name} drives {net.getName()}, not {tie['net']}")
@@ -263,39 +366,38 @@ def check_ties(check, block, found, clusters, cells, loads, selected):
                 pins.add((other, pin))
             largest = max(largest, len(pins))
             check.expect("ties", len(pins) <= TIE_FANOUT, f"tie net {net.getName()} has {len(pins)} loads, over {TIE_FANOUT}")
-            missing = sorted(set(tie["loads"]) - pins)
+            missing = sorted(expected - pins)
             check.expect("ties", not missing, f"tie net {net.getName()} lacks {', '.join('/'.join(load) for load in missing[:4])}")
 
+    tie_nets = {cell["net"] for cell in cells.values() if cell["role"] in TIE_ROLES}
     for name, inst in found.items():
         cell = cells[name]
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in SUPPLY:
+                net = iterm.getNet()
+                check.expect("supplies", net is not None and net.getSigType() == iterm.getSigType(),
+                             f"{name}/{iterm.getMTerm().getName()} is not on a {iterm.getSigType().lower()} net")
+        if cell["role"] in TIE_ROLES:
+            continue
+        if name in used:
+            check_used(check, name, inst, cells, loads, tie_nets, used[name])
+            continue
+        wired = []
         for iterm in inst.getITerms():
             pin = iterm.getMTerm().getName()
             net = iterm.getNet()
             if iterm.getSigType() in SUPPLY:
-                check.expect("supplies", net is not None and net.getSigType() == iterm.getSigType(),
-                             f"{name}/{pin} is not on a {iterm.getSigType().lower()} net")
-                continue
-            if cell["role"] in TIE_ROLES:
                 continue
             if iterm.isOutputSignal():
                 connected = net is not None and (net.getBTerms() or len(net.getITerms()) > 1)
-                check.expect("outputs", not connected, f"output {name}/{pin} is on net {net and net.getName()}")
-                continue
-            if not iterm.isInputSignal():
-                continue
-            role = "tiehi" if pin in TIE_HIGH_PINS else "tielo"
-            planned = loads.get((name, pin))
-            check.expect("ties", planned is not None and cells[planned]["role"] == role,
-                         f"the plan ties {name}/{pin} to {planned}, not a {role} of its cluster")
-            drivers = [other for other in (net.getITerms() if net else []) if other.isOutputSignal()]
-            driver = drivers[0].getInst().getName() if len(drivers) == 1 and not net.getBTerms() else None
-            if not check.expect("ties", driver is not None, f"input {name}/{pin} is on "
-                                f"{'net ' + net.getName() if net else 'no net'}, not driven by one tie"):
-                continue
-            owner = cells.get(driver)
-            check.expect("ties", owner is not None and owner["role"] == role and owner["cluster"] == cell["cluster"],
-                         f"input {name}/{pin} is driven by {driver}, not by a {role} of {cell['cluster']}")
-            check.expect("ties", driver == planned, f"input {name}/{pin} is on {driver}'s net, the plan has {planned}")
+                if not check.expect("outputs", not connected, f"output {name}/{pin} is on net {net and net.getName()}"):
+                    wired.append(f"{pin} drives {net.getName()}")
+            elif iterm.isInputSignal():
+                check_tied(check, name, pin, net, cell, cells, loads)
+                if net is not None and not on_tie(net, cells, tie_nets):
+                    wired.append(f"{pin} on {net.getName()}")
+        if fixing:
+            check.expect("used", not wired, f"{name} is wired but the fix plan does not use it: {', '.join(wired)}")
     return largest
 
 
@@ -346,11 +448,12 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
     parser.add_argument("--radius", type=float, default=RADIUS_UM)
     parser.add_argument("--clusters", help="comma-separated clusters, to check a partial layout")
+    parser.add_argument("--used", help="fix plan whose registers and cells bind spares")
     args = parser.parse_args()
 
     import odb
 
-    for path in [args.def_file, args.plan, args.spares, args.floorplan, *args.lef]:
+    for path in [args.def_file, args.plan, args.spares, args.floorplan, *args.lef, *([args.used] if args.used else [])]:
         if not Path(path).is_file() or Path(path).stat().st_size == 0:
             print(f"check_spares: FAIL, {path} is missing or empty")
             return 1
@@ -369,6 +472,9 @@ def main():
     places, errors = read_places(args.spares)
     for error in errors:
         check.expect("places", False, error)
+    used = repeated = None
+    if args.used:
+        used, repeated = read_used(args.used)
 
     db = odb.dbDatabase.create()
     for lef in args.lef:
@@ -383,10 +489,12 @@ def main():
         rows[row.getOrigin()[1]].append(row)
 
     check_plan(check, summary, clusters, cells)
+    if used is not None:
+        check_used_plan(check, used, repeated, cells, selected)
     found, farthest_spare = check_places(check, block, rows, clusters, cells, selected, places, args.radius)
     check_overlaps(check, block, found, floorplan)
     check_fences(check, block, found, clusters, cells)
-    largest_tie = check_ties(check, block, found, clusters, cells, loads, selected)
+    largest_tie = check_ties(check, block, found, clusters, cells, loads, selected, used)
     farthest_cell = check_reach(check, block, found, clusters, cells, selected, summary["reach_um"])
 
     # SUMMARY
@@ -397,6 +505,11 @@ def main():
     placed = len({cells[name]["cluster"] for name in found})
     check.note(f"{placed} of {len(selected)} clusters placed, {spares} spares and {len(found) - spares} ties: "
                + ", ".join(f"{count} {master}" for master, count in sorted(by_master.items())))
+    if used is not None:
+        bound = [name for name in found if name in used]
+        flops = sum(1 for name in bound if cells[name]["role"] == "dff")
+        check.note(f"{len(bound)} spares used by the fix plan ({flops} flops, {len(bound) - flops} gates), "
+                   f"{spares - len(bound)} free")
     if farthest_spare[1]:
         check.note(f"farthest spare {farthest_spare[1]} at {farthest_spare[0]:.1f} um from its planned centre "
                    f"(radius {args.radius:.0f} um), largest tie net {largest_tie} loads")
@@ -404,7 +517,7 @@ def main():
                f"{farthest_cell[2]} (reach {summary['reach_um']:.0f} um)")
     for line in check.notes:
         print(f"check_spares: {line}")
-    for item in ITEMS:
+    for item in ITEMS + (["used"] if used is not None else []):
         misses = check.misses.get(item, [])
         print(f"check_spares: {item}: {'PASS' if not misses else f'FAIL, {len(misses)} misses'}")
         for line in misses[:20]:

@@ -7,6 +7,8 @@ from pathlib import Path
 
 CHAINS = 9
 SCAN_DATA_PIN = "SCD"
+SCAN_ENABLE_PIN = "SCE"
+SCAN_ENABLE_PORT = "scan_en"
 CLOCK_PIN = "CLK"
 GATE_CELL = re.compile(r"^sg13g2_(slgcp|lgcp)")
 TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)$")
@@ -222,6 +224,24 @@ def trace(ports, instances, assigns, library):
                 return None
         return None
 
+    def enable_port(name):
+        # The input port behind a flop's scan enable, through buffers and inverters, with its inversion.
+        net = nets.find(instances[name][1].get(SCAN_ENABLE_PIN, ""))
+        inversion = 0
+        for _ in range(64):
+            for port, direction in ports.items():
+                if direction == "input" and nets.find(port) == net:
+                    return port, inversion
+            if net not in drivers:
+                return None
+            cell, pins = instances[drivers[net][0]]
+            through = pass_through(cell)
+            if not through:
+                return None
+            inversion ^= through[2]
+            net = nets.find(pins.get(through[0], ""))
+        return None
+
     def wiring(name):
         # Pins of a spare flop that reach more than a tie: inputs off tie nets and loaded outputs.
         cell, pins = instances[name]
@@ -293,7 +313,26 @@ def trace(ports, instances, assigns, library):
                 chain["problem"] = f"scan_in[{index}] reaches no scan input"
             break
         chains.append(chain)
-    return chains, flops - on_chain, spares, miswired
+
+    # WIRED SPARES
+    # A wired spare flop counts as a scan flop when a chain reaches its scan input and its enable and
+    # clock come from the ports. Any other wired spare stays a fault.
+    used = {}
+    for name, wired in list(miswired.items()):
+        chain = next((chain["index"] for chain in chains if name in chain["flops"]), None)
+        problems = []
+        if chain is None:
+            problems.append("on no chain")
+        if enable_port(name) != (SCAN_ENABLE_PORT, 0):
+            problems.append(f"{SCAN_ENABLE_PIN} not from {SCAN_ENABLE_PORT}")
+        if clock_port(name) not in ("clk", "ring_clk"):
+            problems.append(f"{CLOCK_PIN} from no clock port")
+        if problems:
+            miswired[name] = problems + wired
+        else:
+            used[name] = chain
+            del miswired[name]
+    return chains, flops - on_chain, spares, miswired, used
 
 
 # REPORT
@@ -312,7 +351,7 @@ def main():
         print(f"scan_chains.py: no instances of {options.top} in {options.netlist}", file=sys.stderr)
         return 1
     unknown = sorted({cell for cell, _ in instances.values() if cell not in library})
-    chains, off_chain, spares, miswired = trace(ports, instances, assigns, library)
+    chains, off_chain, spares, miswired, used = trace(ports, instances, assigns, library)
 
     failed = False
     words = []
@@ -338,6 +377,9 @@ def main():
         failed = True
     if spares:
         print(f"{len(spares)} spare flops left out")
+    if used:
+        print(f"{len(used)} spare flops used on chains: "
+              + ", ".join(f"{name} (chain {chain})" for name, chain in sorted(used.items())))
     for name, wired in sorted(miswired.items()):
         print(f"  spare prefix but wired: {name} ({', '.join(wired)})")
     if miswired:

@@ -55,6 +55,10 @@ def add_connection(text, net, inst, pin, nets):
     return text[:head] + f" ( {inst} {pin} )" + text[head:]
 
 
+def def_name(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -64,6 +68,7 @@ def main():
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--cluster", help="cluster whose cells are spoilt, by default the first one placed")
+    parser.add_argument("--used", help="fix plan that binds spares, which adds faults of the used spares")
     args = parser.parse_args()
 
     text = Path(args.def_file).read_text()
@@ -74,11 +79,14 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    fix = json.loads(Path(args.used).read_text()) if args.used else None
+    used = {entry["spare"] for entry in list(fix["registers"].values()) + fix["cells"]} if fix else set()
 
     # CELLS TO SPOIL
     listed = {words[0] for words in places}
     clusters = [cluster for cluster in plan["clusters"]
-                if all(cell["name"] in listed for cell in cluster["spares"] + cluster["ties"])]
+                if all(cell["name"] in listed for cell in cluster["spares"] + cluster["ties"])
+                and not any(cell["name"] in used for cell in cluster["spares"])]
     if args.cluster:
         clusters = [cluster for cluster in clusters if cluster["name"] == args.cluster]
     if not clusters:
@@ -113,20 +121,20 @@ def main():
     # FLOATING INPUT
     name = "floating_input"
     Path(out / f"{name}.def").write_text(remove_connection(text, tie["net"], floating_inst, floating_pin, nets))
-    faults.append((name, args.spares, f"input {floating_inst}/{floating_pin} is on no net"))
+    faults.append((name, out / f"{name}.def", args.spares, f"input {floating_inst}/{floating_pin} is on no net"))
 
     # SPARE OUTPUT ON A FUNCTIONAL NET
     name = "output_on_net"
     gate_output = sorted(outputs[gate["master"]])[0]
     Path(out / f"{name}.def").write_text(add_connection(text, functional, gate["name"], gate_output, nets))
-    faults.append((name, args.spares, f"output {gate['name']}/{gate_output} is on net {functional}"))
+    faults.append((name, out / f"{name}.def", args.spares, f"output {gate['name']}/{gate_output} is on net {functional}"))
 
     # SPARE FLOP DATA FROM A FUNCTIONAL NET
     name = "flop_on_net"
     spoilt = remove_connection(text, flop_tie["net"], flop["name"], "D", nets)
     nets_spoilt = section(spoilt, "NETS")
     Path(out / f"{name}.def").write_text(add_connection(spoilt, functional, flop["name"], "D", nets_spoilt))
-    faults.append((name, args.spares, f"input {flop['name']}/D is driven by {driver}"))
+    faults.append((name, out / f"{name}.def", args.spares, f"input {flop['name']}/D is driven by {driver}"))
 
     # SPARE IN A CORRIDOR
     # The spare list moves with the cell, so that the miss is the place and not the list.
@@ -142,13 +150,75 @@ def main():
     lines = [" ".join(words[:4] + [f"{x / units:.3f}", f"{y / units:.3f}", "N"]) if words[0] == gate["name"]
              else " ".join(words) for words in places]
     Path(out / f"{name}.spares.txt").write_text("\n".join(lines) + "\n")
-    faults.append((name, str(out / f"{name}.spares.txt"), f"{gate['name']} lies in corridor 0"))
+    faults.append((name, out / f"{name}.def", out / f"{name}.spares.txt", f"{gate['name']} lies in corridor 0"))
 
+    if fix:
+        faults = [(name, path, spares, args.used, expect) for name, path, spares, expect in faults]
+        faults += used_faults(text, args, fix, plan, outputs, out, functional, driver)
     with open(out / "faults.txt", "w") as stream:
-        for name, spares, expect in faults:
-            stream.write(f"{name} {out / (name + '.def')} {spares} {expect}\n")
-    for name, _, expect in faults:
-        print(f"spare_faults: {name}: expect '{expect}'")
+        for name, *columns in faults:
+            stream.write(" ".join([name] + [str(column) for column in columns]) + "\n")
+    for name, *columns in faults:
+        print(f"spare_faults: {name}: expect '{columns[-1]}'")
+
+
+def used_faults(text, args, fix, plan, outputs, out, functional, driver):
+    """Faults of a layout whose fix plan binds spares: name, DEF, spare list, fix plan and the miss."""
+    ties = {tuple(load): tie for cluster in plan["clusters"] for tie in cluster["ties"] for load in tie["loads"]}
+    spares = {cell["name"]: (cell, cluster) for cluster in plan["clusters"] for cell in cluster["spares"]}
+    gates = [entry["spare"] for entry in fix["cells"]]
+    gate, pin, net = next((inst, pin, net) for net, entry in fix["nets"].items() for inst, pin in entry["pins"]
+                          if inst in gates and pin not in outputs[spares[inst][0]["master"]])
+    cluster = spares[gate][1]
+    used = gates + [register["spare"] for register in fix["registers"].values()]
+    free = next(cell for cell in cluster["spares"] if cell["name"] not in used and cell["role"] not in ("dff", "clkbuf"))
+    free_pin, free_tie = next((load[1], tie) for load, tie in ties.items() if load[0] == free["name"])
+    nets = section(text, "NETS")
+    faults = []
+
+    # USED INPUT LEFT ON ITS TIE
+    name = "used_input_on_tie"
+    spoilt = remove_connection(text, def_name(net), gate, pin, nets)
+    spoilt = add_connection(spoilt, ties[(gate, pin)]["net"], gate, pin, section(spoilt, "NETS"))
+    Path(out / f"{name}.def").write_text(spoilt)
+    faults.append((name, out / f"{name}.def", args.spares, args.used,
+                   f"input {gate}/{pin} of a used spare is still on tie net {ties[(gate, pin)]['net']}"))
+
+    # FREE SPARE WIRED
+    name = "free_spare_wired"
+    spoilt = remove_connection(text, free_tie["net"], free["name"], free_pin, nets)
+    spoilt = add_connection(spoilt, def_name(net), free["name"], free_pin, section(spoilt, "NETS"))
+    Path(out / f"{name}.def").write_text(spoilt)
+    faults.append((name, out / f"{name}.def", args.spares, args.used,
+                   f"{free['name']} is wired but the fix plan does not use it"))
+
+    # USED FLOP RESET OFF ITS TIE
+    name = "used_reset_on_net"
+    flop = next(iter(fix["registers"].values()))["spare"]
+    reset_tie = ties[(flop, "RESET_B")]
+    spoilt = remove_connection(text, reset_tie["net"], flop, "RESET_B", nets)
+    spoilt = add_connection(spoilt, functional, flop, "RESET_B", section(spoilt, "NETS"))
+    Path(out / f"{name}.def").write_text(spoilt)
+    faults.append((name, out / f"{name}.def", args.spares, args.used,
+                   f"input {flop}/RESET_B is driven by {driver}, not by a tiehi of {spares[flop][1]['name']}"))
+
+    # FIX PLAN WITHOUT A WIRED SPARE
+    # The layout is left as it is and the plan is spoilt.
+    name = "plan_misses_spare"
+    dropped = fix["cells"][-1]["spare"]
+    spoilt_plan = dict(fix, cells=fix["cells"][:-1])
+    Path(out / f"{name}.plan.json").write_text(json.dumps(spoilt_plan, indent=1))
+    faults.append((name, args.def_file, args.spares, out / f"{name}.plan.json",
+                   f"{dropped} is wired but the fix plan does not use it"))
+
+    # FIX PLAN WITH A TIED SPARE
+    name = "plan_binds_tied_spare"
+    spoilt_plan = dict(fix, cells=fix["cells"] + [{"cell": "unbound", "master": free["master"], "spare": free["name"],
+                                                   "cluster": cluster["name"]}])
+    Path(out / f"{name}.plan.json").write_text(json.dumps(spoilt_plan, indent=1))
+    faults.append((name, args.def_file, args.spares, out / f"{name}.plan.json",
+                   f"input {free['name']}/{free_pin} of a used spare is still on tie net {free_tie['net']}"))
+    return faults
 
 
 if __name__ == "__main__":
