@@ -48,6 +48,49 @@ def signed6(value):
     return value - 64 if value & 0x20 else value
 
 
+# HELD SCANS
+
+WAITED_BIT = 37
+
+
+def processing_cycle(accepted, previous, cells):
+    """Cycle in which a cell taken in cycle `accepted` is processed, after a
+    cell processed in cycle `previous` (None when no cell came since the last
+    clear or rst_n)."""
+    if previous is None:
+        return accepted + 1
+    if cells == 1:
+        return previous + 8 if accepted + 1 < previous + 8 else accepted + 1
+    if accepted + 1 <= previous + 4:
+        return previous + 4
+    if accepted + 1 < previous + 8:
+        return previous + 8
+    return accepted + 1
+
+
+def zero_fill_cycles(accepted, previous, missing, cells):
+    """Processing cycles of the zero-filled cells of a short millisecond whose
+    ending corr_som was taken in cycle `accepted`."""
+    cycles = []
+    for _ in range(missing):
+        previous = processing_cycle(accepted, previous, cells)
+        cycles.append(previous)
+    return cycles
+
+
+def waited(last_cell_cycle, previous_taken):
+    """Bit 37 of a dump's winner word, from the processing cycle of the dump's
+    last cell and the cycle in which the previous dump's winner word was taken
+    (None when no dump has run since rst_n)."""
+    if previous_taken is None:
+        return 0
+    return 1 if previous_taken >= last_cell_cycle + 9 else 0
+
+
+def with_waited(winner, bit):
+    return (winner & ~(1 << WAITED_BIT)) | (bit << WAITED_BIT)
+
+
 class Engine:
     """State of the engine as seen through its ports.
 
@@ -158,6 +201,8 @@ class Engine:
 
     # DUMP
 
+    # Winner words leave bit 37 at 0, as for a host that takes every word at
+    # once; with_waited() sets it for a timed stream.
     def _dump(self):
         words = []
         best = None
@@ -431,6 +476,36 @@ def self_check():
     if dumps:
         expect("D=0 over D=2 words", dumps[0][:OFFSETS], [(1600 << 32) | (2 << 24) | 1600] * OFFSETS)
     expect("ring word", ring_word(256, 1), 0x1FF)
+
+    # Processing cycles: the first cell after a clear, cells taken early in
+    # the four-cycle rhythm, a cell offered a few cycles late, a long gap, and
+    # a one-cell grid.
+    expect("first cell", processing_cycle(500, None, 4), 501)
+    expect("early cell", processing_cycle(101, 100, 4), 104)
+    expect("cell in P' + 3", processing_cycle(103, 100, 4), 104)
+    expect("late cells", [processing_cycle(a, 100, 4) for a in (104, 105, 106)], [108] * 3)
+    expect("cell after a gap", processing_cycle(107, 100, 4), 108)
+    expect("cell after a long gap", processing_cycle(130, 100, 4), 131)
+    expect("one-cell grid", [processing_cycle(a, 100, 1) for a in (101, 106, 107, 120)],
+           [108, 108, 108, 121])
+    expect("zero fill", zero_fill_cycles(101, 100, 2, 4), [104, 108])
+
+    # Bit 37: a ready host, the last free cycle P + 8, the first held one
+    # P + 9, and the first dump after rst_n.
+    last_cell = processing_cycle(1001, 1000, 4)
+    expect("ready host", waited(last_cell, 950), 0)
+    expect("taken in P + 7", waited(last_cell, last_cell + 7), 0)
+    expect("taken in P + 8", waited(last_cell, last_cell + 8), 0)
+    expect("taken in P + 9", waited(last_cell, last_cell + 9), 1)
+    expect("held long", waited(last_cell, last_cell + 2000), 1)
+    expect("first dump after rst_n", waited(last_cell, None), 0)
+    last_cell = zero_fill_cycles(2001, 2000, 3, 4)[-1]
+    expect("zero-filled last cell", last_cell, 2012)
+    expect("zero-filled, taken in P + 8", waited(last_cell, 2020), 0)
+    expect("zero-filled, taken in P + 9", waited(last_cell, 2021), 1)
+    winner = dumps[0][OFFSETS] if dumps else 0
+    expect("bit 37 set", with_waited(winner, 1), winner | (1 << 37))
+    expect("bit 37 cleared", with_waited(with_waited(winner, 1), 0), winner)
     expect("ring decode", decode_ring(ring_word(1, 1023)), (1, 1023))
 
     return results.count(True), results.count(False)
