@@ -26,10 +26,10 @@ all: place picture check-floorplan
 # A stage's stamp holds the hash of its inputs' content and of the tools' versions. It is rewritten only
 # when that hash changes, so a stage runs again when an input's content changes, whatever its date.
 # $(1) stamp, $(2) input files, $(3) further words
+# One shell line with a file of its own, so that two runs of make side by side can't mix their sums.
 define stamp
-mkdir -p $(dir $(1))
-{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
-if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+mkdir -p $(dir $(1)) && new=$$(mktemp $(1).XXXXXX) && { sha256sum $(2); echo '$(3)'; } | sha256sum > $$new && \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 # SYNTHESIS
@@ -245,6 +245,7 @@ clean-flow:
 include $(ROOT)/eco/eco.mk
 include $(ROOT)/eco/eco_1_2.mk
 include $(ROOT)/eco/eco_1_3.mk
+include $(ROOT)/eco/eco_1_4.mk
 include $(ROOT)/checks.mk
 include $(ROOT)/tools/lockstep.mk
 include $(ROOT)/tools/spares.mk

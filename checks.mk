@@ -16,15 +16,15 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
 
 ci:
-	scripts/ci_steps.sh model-check function eco-function p12-function lockstep long-runs synth floorplan place check-floorplan \
-		equivalence early
+	scripts/ci_steps.sh model-check function eco-function p12-function p13-design p14-function lockstep long-runs synth \
+		floorplan place check-floorplan equivalence early
 
 # FULL SIGN-OFF
 # Rebuilds release 1.0 to GDS from the frozen sources and signs it off, then builds the ECO of
-# release 1.1 on its routed database, the power ECO of release 1.2 on 1.1's and the spare cells of
-# release 1.3 on 1.2's, signs each off, and runs the project's own checks of what the command does not
-# measure on each ECO's layout, netlist and patched sources, the lockstep check of 1.2 against 1.1 and
-# the spare check among them.
+# release 1.1 on its routed database, the power ECO of release 1.2 on 1.1's, the spare cells of
+# release 1.3 on 1.2's and the fix in metal of release 1.4 on 1.3's, signs each off, and runs the
+# project's own checks of what the command does not measure on each ECO's layout, netlist and patched
+# sources, the lockstep checks and the spare checks among them.
 signoff-run: $(GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 12
 
@@ -33,11 +33,11 @@ own-checks: $(GDS)
 
 # The kit's DRC deck with its extra rules, which a sign-off run of over 10,000 cells leaves out. It
 # runs for over three hours, so it runs on demand from copies of a configuration with them on.
-# DRC_CONFIG picks the release; the default is release 1.3.
-DRC_CONFIG ?= $(P13_CONFIG)
+# DRC_CONFIG picks the release; the default is release 1.4.
+DRC_CONFIG ?= $(P14_CONFIG)
 DRC_NAME = $(basename $(notdir $(DRC_CONFIG)))
 
-drc-full: $(GDS) $(ECO_GDS) $(P12_GDS) $(P13_GDS)
+drc-full: $(GDS) $(ECO_GDS) $(P12_GDS) $(P13_GDS) $(P14_GDS)
 	mkdir -p build/drc_full
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/altair_bse.block.toml > build/drc_full/altair_bse.block.toml
 	grep -qx 'extra_rules = true' build/drc_full/altair_bse.block.toml
@@ -48,10 +48,10 @@ drc-full: $(GDS) $(ECO_GDS) $(P12_GDS) $(P13_GDS)
 
 # The latch-up rules LU.c and LU.c1, which did not finish flat within the check's time-out, run here
 # tile by tile with the kit's own deck, twelve tiles at a time (about 20 minutes). DRC_GDS picks the
-# layout; the default is release 1.3's.
-DRC_GDS ?= $(P13_GDS)
+# layout; the default is release 1.4's.
+DRC_GDS ?= $(P14_GDS)
 
-drc-latchup: $(GDS) $(ECO_GDS) $(P12_GDS) $(P13_GDS)
+drc-latchup: $(GDS) $(ECO_GDS) $(P12_GDS) $(P13_GDS) $(P14_GDS)
 	$${PYTHON_EXE:?} scripts/latchup_tiles.py --gds $(DRC_GDS) \
 		--deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
 		--work $(BUILD)/latchup --jobs 12 | tee $(BUILD)/latchup.txt; exit $${PIPESTATUS[0]}
@@ -62,7 +62,7 @@ check-overflow: $(ROUTE_ODB)
 
 signoff:
 	scripts/ci_steps.sh signoff-run eco-signoff-run eco-own-checks p12-signoff-run p12-own-checks p13-signoff-run \
-		p13-own-checks
+		p13-own-checks p14-signoff-run p14-own-checks
 
 # README PICTURE
 doc/layout.png: $(ROUTE_ODB) flow/picture.tcl

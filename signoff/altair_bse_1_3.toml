@@ -45,19 +45,6 @@ max = 1151
 figure = "power_mw"
 max = 48.36
 
-# RELEASED VIEWS
-[[rebuilt]]
-committed = "views/altair_bse.lef"
-built = "build/eco_1_3/views/altair_bse.lef"
-
-[[rebuilt]]
-committed = "views/altair_bse_*.lib"
-built = "build/eco_1_3/views/altair_bse_*.lib"
-
-[[rebuilt]]
-committed = "views/altair_bse_spares.txt"
-built = "build/eco_1_3/views/altair_bse_spares.txt"
-
 # FAULTS
 # Release 1.2's faults, planted in its RTL patch; release 1.3 shares its sources.
 [[fault]]
