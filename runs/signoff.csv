@@ -41,6 +41,20 @@ altair_bse_1_3,setup_slack_ns,0.481452
 altair_bse_1_3,synth_cells,19807
 altair_bse_1_3,timed_endpoints,18064
 altair_bse_1_3,wire_length_um,1.61169e+06
+altair_bse_1_4,bench_cycles_per_cell,4
+altair_bse_1_4,cell_area_um2,432947
+altair_bse_1_4,core_area_um2,3.46351e+06
+altair_bse_1_4,die_area_um2,3.54502e+06
+altair_bse_1_4,excepted_endpoints,82
+altair_bse_1_4,exceptions,11
+altair_bse_1_4,hold_slack_ns,0.058665
+altair_bse_1_4,max_delays_ns,8.333
+altair_bse_1_4,period_ns,8.333
+altair_bse_1_4,power_mw,47.9037
+altair_bse_1_4,setup_slack_ns,0.473884
+altair_bse_1_4,synth_cells,19884
+altair_bse_1_4,timed_endpoints,18072
+altair_bse_1_4,wire_length_um,1.61335e+06
 altair_bse_eco,bench_cycles_per_cell,4
 altair_bse_eco,cell_area_um2,406701
 altair_bse_eco,core_area_um2,3.46351e+06
