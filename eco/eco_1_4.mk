@@ -216,9 +216,11 @@ p14-own-checks: $(P14_GDS)
 		p14-check-spares p14-check-spares-faults spare-fix-cone-fault
 
 # PICTURE
-# The used spares and the cells they connect to, from the sequencer to the output register.
-doc/fix_1_4.png: $(P14_GDS) flow/eco_picture.tcl
+# The used spares and the fix's new nets, from the sequencer to the output register.
+doc/fix_1_4.png: $(P14_GDS) $(P14_EDITS) flow/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(P14_RESULTS)/6_final.def PICTURE_PNG=$@ \
-		PICTURE_PREFIX=spare_ PICTURE_AREA="150 300 900 560" PICTURE_RESOLUTION=0.6 openroad -gui -exit flow/eco_picture.tcl
+		PICTURE_NAMES="$$(python3 -c 'import json,sys; p=json.load(open(sys.argv[1])); \
+		print(" ".join(sorted({c["spare"] for c in p["cells"]} | {r["spare"] for r in p["registers"].values()})))' $(P14_PLAN))" \
+		PICTURE_NETS='fix14_*' PICTURE_AREA="170 330 900 500" PICTURE_RESOLUTION=0.5 openroad -gui -exit flow/eco_picture.tcl
 
 p14-picture: doc/fix_1_4.png

@@ -32,7 +32,16 @@ if {[info exists ::env(PICTURE_AREA)]} {
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/Metal1" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-select -type Inst -name $prefix* -highlight 0
+if {[info exists ::env(PICTURE_NAMES)]} {
+  foreach name $::env(PICTURE_NAMES) {
+    select -type Inst -name $name -highlight 0
+  }
+} else {
+  select -type Inst -name $prefix* -highlight 0
+}
+if {[info exists ::env(PICTURE_NETS)]} {
+  select -type Net -name $::env(PICTURE_NETS) -highlight 1
+}
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.08}]
 save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
 puts "eco_picture: area $area"
