@@ -310,3 +310,135 @@ dump scan keep all eight macros; ``stage[1]`` and ``stage[7]`` mark the two accu
 while the offset and discard bits are held, so no register is needed; ``A_MEN`` setup and hold
 with the macros clocked early. The locked bench's ``saturation`` run fails on the lane-2 fault and
 its ``workload`` run on the next-cell fault; the lockstep check fails on both.
+
+Release 1.3
+-----------
+
+The plan for release 1.3 (spare cells, see the plan's Spare cells) was read against release 1.2's
+floorplan, ECO scripts, own checks and sign-off configuration before the spare stage was written.
+The IDs start with C, since S1 to S5 above belong to the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Spare scan flops on no chain, with their scan enables tied, fail the floorplan and scan
+       check (every ``sdf`` flop's scan enable from ``scan_en``, every scan flop on a chain) and
+       the chain script behind the scan shift, so ``make signoff`` cannot pass.
+     - high
+     - The scan checks know spares by their prefix, leave out those whose inputs are all tied and
+       count them, and fail on a prefixed flop that is wired. The spare check proves their ties.
+     - ``make p13-check-layout`` and ``make p13-scan-shift`` (72 spare flops left out, run r25);
+       ``make p13-check-spares-faults``; releases 1.0 to 1.2 read as before
+   * - C2
+     - Release 1.3's views in ``views/`` fail release 1.2's ``rebuilt`` check on every file, so
+       release 1.2 no longer signs off from the same tree.
+     - high
+     - Release 1.2's configuration drops its ``[[rebuilt]]`` in the commit that copies release
+       1.3's views, which release 1.3's configuration compares. Release 1.2's views stay at its
+       commit.
+     - ``make signoff`` in the release clone, all four configurations passing (run r25)
+   * - C3
+     - Every clock leaf near a spare flop already drives the fanout limit of 8, so a spare flop
+       hung on it breaks the electrical check, and the frozen clock-tree comparison counts each
+       added flop.
+     - medium-high
+     - Spare flops have their clocks tied low and their resets tied high; the frozen check excepts
+       them by prefix with a reason, and each cluster holds a spare ``buf_8`` of the tree's master
+       for a later fix.
+     - 1.3 sign-off ``electrical`` and ``frozen`` (runs r23 and r25)
+   * - C4
+     - The existing ECO stage stops on a new pin without a net, and its placement pushes spares
+       meant for the fences out to the channel mouths. Loosening it would also rebuild the two
+       earlier ECOs.
+     - medium
+     - A stage of its own (``flow/spares.tcl``) puts each spare on a chosen fill site without a
+       legalizer and adds fenced spares to their fence's group; ``flow/eco.tcl`` and
+       ``flow/eco_place.tcl`` stay unchanged.
+     - ``make p13-check-spares`` (places and fences); releases 1.1 and 1.2 rebuilt byte for byte
+       (run r23)
+   * - C5
+     - The scan port buffers sit in a strip that the first plan barred for clusters, at least 188
+       um from the nearest allowed area, so the spare check's 100 um reach fails on release 1.3's
+       own layout.
+     - medium
+     - Clusters go to every bin of the grid that holds placed cells, at those cells' centroid and
+       sized to them.
+     - ``make p13-check-spares`` reach item: every standard cell within 96.5 um of a cluster
+       (run r23)
+
+Checked and found sound in the review and kept as stated: about 2 to 5% of the placed cells as
+spares (it came to 8.8%, see the plan); release 1.1's cone sets the XOR share; the channels have
+room at 44 to 47% placed density; lifted fill does not count as moved; unconnected spares need no
+entry for equivalence; tie nets are not held to the fanout limit; the power goal from release
+1.2's figure and the spares' leakage; the full deck ends in error on the two latch-up rules as in
+run r14 (it did, run r26).
+
+Release 1.4
+-----------
+
+The plan for release 1.4 (winner word bit 37 from the spares, see the plan's Metal-only fix) was
+read against release 1.3's RTL, bench, scan stitching, spare list and sign-off configuration before
+the RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A flag set when the dump's last cell issues with the result stream busy reports a wait
+       when the host takes the previous winner word within the 8 cycles that the pipeline needs
+       to drain, or up to about 1,000 cycles when the last millisecond is zero-filled. The
+       ``N + 32`` bound is no test of a wait either.
+     - high
+     - The flag is set in any cycle in which the dump waits, the pipeline is empty and the result
+       stream is busy, copied at scan start and taken into the winner word. The specification
+       states the rule in cycles at the ports (``doc/interface.rst``, Held scans).
+     - Bench cases taking the previous winner word one cycle before and one cycle after the last
+       cycle in which the scan is not held; the ``[[fault]]`` of the flag sampled when the dump
+       becomes due (release 1.4 sign-off ``faults``)
+   * - M2
+     - The locked bench expects zeros in bits 39:37 of every winner word, and the ``config``,
+       ``backpressure`` and random runs hold ``res_ready`` across a dump, so the bench, gate
+       simulation and mutants fail on release 1.4.
+     - high
+     - ``eco/tb_1_4.patch`` makes the scoreboard predict bit 37 of every winner word by the rule
+       and checks bits 39:38 for zero.
+     - The bench on release 1.3's RTL (the new cases fail) and on release 1.4's RTL and final
+       netlist (release 1.4 sign-off ``bench`` and ``gatesim``)
+   * - M3
+     - The chains with room (3, 5 and 7) lie 0.3 to 1.2 mm from the usable spare flops, and a leg
+       of 0.75 mm on a functional output adds about 0.55 ns at the slow corner, more than the
+       setup slack; a local splice breaks the balance of one flop.
+     - medium
+     - The flops splice into their local chains 0 and 1, and four flops move one chain on between
+       chains that meet, so chains 0 to 7 stay within one flop. Every leg is stated in the plan
+       with its length, load and shift timing before the run.
+     - ``make p14-plan-timing``; ``make p14-check-layout`` and ``make p14-scan-shift`` (chains of
+       414 and one of 413); 1.4 sign-off ``slack`` and ``electrical``
+   * - M4
+     - A pushed-aside allowance per placed cell comes to zero, since the fix places none, while
+       its new wires run hundreds of micrometres.
+     - medium
+     - The allowance is release 1.3's 387 pushed nets per 24.9 mm of new wire, applied to the
+       plan's new wire and written into the configuration before the run (``make p14-goals``).
+     - 1.4 sign-off ``goals``: 41 nets rerouted against 72
+
+Checked and found sound in the review and kept as stated: two registers are needed and enough;
+bit 37 is the sum's bit 5 in offset words; neither register needs a reset, since ``dump_wait`` and
+``scan_start`` are reset and each register is written before it is read (the flag is cleared in
+every cycle in which no dump waits, so it is written from the first edge after ``rst_n``); a memory
+clear while a stream is held gives 1; with ``D = 1``, ``N = 1`` and a ready host the bit stays 0;
+the power change is microwatts. The fix needed no spare ``buf_8``: both flops joined clock leaves
+with a free load.

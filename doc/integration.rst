@@ -5,6 +5,51 @@ Altair-BSE is delivered as one flat hard macro, ``altair_bse``, in IHP SG13G2. T
 what the chip must provide and what it receives. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the plan with its derivations is ``doc/plan.rst``.
 
+Release 1.4
+-----------
+
+Release 1.4 reports in bit 37 of each winner word whether the dump's scan waited for the previous
+dump's winner word (``doc/interface.rst``, Held scans). Releases up to 1.3 read 0 there, so software
+that masks bits 39:37 keeps working; software that wants the flag reads bit 37 of the word with
+``res_last`` high. It was made from release 1.3's spare cells on release 1.3's routed layout, in
+metal and vias alone:
+
+- The ports, pins, pin order, outline, keep-out, supply straps, clock tree and every cell, fill
+  included, are those of release 1.3; sign-off's frozen check holds the base layers to release
+  1.3's final layout. No cell was added, removed or moved.
+- Nine spares are in use: two flops and seven gates in clusters ``c01_02``, ``c01_03``, ``c02_03``,
+  ``c03_03`` and ``c05_03``, between the sequencer and the output register (``doc/plan.rst``,
+  Metal-only fix; ``doc/fix_1_4.png``). ``views/altair_bse_spares.txt`` now lists the 2021 spare
+  and tie cells that are still free. The two flops joined clock leaves with a free load, so the
+  spare clock buffers are all still free.
+- The scan chains changed, so the test patterns must be generated again from the released
+  netlist. Chains 0 to 6 now hold 414 flops, chain 7 holds 413 and chain 8 holds 38. The changes,
+  counted from ``scan_in[k]``:
+
+  ===== ====== ====== ============================================================
+  Chain Before After  Change
+  ===== ====== ====== ============================================================
+  0     414    414    ``spare_c01_03_dff_0`` (``u_sequencer.scan_held``) at 397,
+                      after ``u_sequencer.corr_q[0]``; ``g_slice[0].u_slice.peak[104]``
+                      leaves for chain 1
+  1     414    414    ``g_slice[0].u_slice.peak[104]`` at 238 and
+                      ``spare_c03_03_dff_0`` (``u_result.waited``) at 244;
+                      ``g_slice[0].u_slice.peak[118]`` leaves for chain 3 and
+                      ``u_result.res_valid`` for chain 4
+  3     413    414    ``g_slice[0].u_slice.peak[118]`` at 9
+  4     414    414    ``u_result.res_valid`` at 292; ``g_slice[2].u_slice.hold[103]``
+                      leaves for chain 5
+  5     413    414    ``g_slice[2].u_slice.hold[103]`` at 119
+  ===== ====== ====== ============================================================
+
+- 41 nets were rerouted: the 40 whose pins changed (9 new nets, the spares' tie nets that lost
+  loads, the existing nets that the spares read or drive, two clock leaves, two scan-enable nets and
+  the scan nets of the splices and moves) and one neighbour (run r27).
+- Setup slack at the slow corner is +0.474 ns (+0.481 ns before, on the same path), hold slack
+  +0.059 ns, workload power 47.90 mW, IR drop 0.060%, DRC 0 with the main rules, LVS clean. The
+  abstract differs from release 1.3's in its first line only; the timing models were written afresh
+  and their port figures moved by a few picoseconds.
+
 Release 1.3
 -----------
 
@@ -65,38 +110,38 @@ chip nothing else changes:
   line only.
 - Setup, hold, IR drop, DRC and LVS are as in release 1.0 (``doc/timing.rst``).
 
-Release 1.0's views stay at its commit, ``cdec811``, release 1.1's at ``bdcaf7d`` and release 1.2's
-at ``8b4429d``. ``make views``, ``make eco-views`` and ``make p12-views`` still rebuild them, with
-the view scripts of the day.
+Release 1.0's views stay at its commit, ``cdec811``, release 1.1's at ``bdcaf7d``, release 1.2's
+at ``8b4429d`` and release 1.3's at ``19e5b5d``. ``make views``, ``make eco-views``,
+``make p12-views`` and ``make p13-views`` still rebuild them, with the view scripts of the day.
 
 Views
 -----
 
-``make p13-views`` builds every hand-off view of release 1.3 into ``build/eco_1_3/views/``, from the
-spare ECO's layout; ``make p12-views``, ``make eco-views`` and ``make views`` build those of
-releases 1.2, 1.1 and 1.0. Release 1.3's abstract, three timing models and spare list are committed
-under ``views/``, and every sign-off run of release 1.3 holds them equal to the ones just built.
-The table names the run that built the released set.
+``make p14-views`` builds every hand-off view of release 1.4 into ``build/eco_1_4/views/``, from the
+fix's layout; ``make p13-views``, ``make p12-views``, ``make eco-views`` and ``make views`` build
+those of releases 1.3 to 1.0. Release 1.4's abstract, three timing models and list of free spares
+are committed under ``views/``, and every sign-off run of release 1.4 holds them equal to the ones
+just built. The table names the run that built the released set.
 
 =================================== ============================================ ========== =======
 View                                Contents                                     Mode       Run
 =================================== ============================================ ========== =======
-``altair_bse.gds``                  layout, merged with the kit's cells and      all        r23
+``altair_bse.gds``                  layout, merged with the kit's cells and      all        r27
                                     SRAMs
-``altair_bse.lef``                  abstract: outline, pins, obstructions on     all        r23
+``altair_bse.lef``                  abstract: outline, pins, obstructions on     all        r27
                                     Metal1 to TopMetal1 except the keep-out
-``altair_bse_slow_1p08V_125C.lib``  timing model, 1.08 V 125 C, maximum RC       both       r23
-``altair_bse_typ_1p20V_25C.lib``    timing model, 1.20 V 25 C, nominal RC        both       r23
-``altair_bse_fast_1p32V_m40C.lib``  timing model, 1.32 V -40 C, minimum RC       both       r23
-``altair_bse.v``                    final netlist with the nine scan chains      all        r23
-``altair_bse.def``                  final layout                                 all        r23
-``altair_bse_spares.txt``           spare and tie cells: master, cluster, role,  all        r23
-                                    place and orientation
-``altair_bse_rcmax.spef``           parasitics, maximum RC (slow corner)         all        r23
-``altair_bse_rcnom.spef``           parasitics, nominal RC (typical corner)      all        r23
-``altair_bse_rcmin.spef``           parasitics, minimum RC (fast corner)         all        r23
-``altair_bse_func_CORNER.sdc``      functional constraints resolved at CORNER    ``func``   r23
-``altair_bse_shift_CORNER.sdc``     shift constraints resolved at CORNER         ``shift``  r23
+``altair_bse_slow_1p08V_125C.lib``  timing model, 1.08 V 125 C, maximum RC       both       r27
+``altair_bse_typ_1p20V_25C.lib``    timing model, 1.20 V 25 C, nominal RC        both       r27
+``altair_bse_fast_1p32V_m40C.lib``  timing model, 1.32 V -40 C, minimum RC       both       r27
+``altair_bse.v``                    final netlist with the nine scan chains      all        r27
+``altair_bse.def``                  final layout                                 all        r27
+``altair_bse_spares.txt``           free spare and tie cells: master, cluster,   all        r27
+                                    role, place and orientation
+``altair_bse_rcmax.spef``           parasitics, maximum RC (slow corner)         all        r27
+``altair_bse_rcnom.spef``           parasitics, nominal RC (typical corner)      all        r27
+``altair_bse_rcmin.spef``           parasitics, minimum RC (fast corner)         all        r27
+``altair_bse_func_CORNER.sdc``      functional constraints resolved at CORNER    ``func``   r27
+``altair_bse_shift_CORNER.sdc``     shift constraints resolved at CORNER         ``shift``  r27
 =================================== ============================================ ========== =======
 
 - The SPEF files come from one extraction with the kit's rules, with every capacitance scaled by
@@ -198,8 +243,10 @@ Scan
 
 There are nine chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 are clocked by ``clk``
 and chain 8 by ``ring_clk``. ``scan_en`` selects shift, and ``scan_mode`` must be held high for the
-whole test. The 72 spare flops of release 1.3 are on no chain; a fix that puts one into use also
-splices it into a chain (``doc/plan.rst``, Spare cells), and the test patterns change.
+whole test. Of the 72 spare flops of release 1.3, the two that release 1.4 uses are on chains 0
+and 1 and the other 70 are on no chain; a fix that puts one into use also splices it into a chain
+(``doc/plan.rst``, Spare cells and Metal-only fix), and the test patterns change. Release 1.4's
+chains hold 414 flops each but chain 7 with 413, and chain 8 holds 38.
 
 Timing and congestion
 ---------------------

@@ -465,3 +465,98 @@ joins the hub to slice 0's channel, so that mean lies over the SRAMs, 191 and 18
 nearest row, and release 1.2's own cells measure up to 251.9 um by the same rule. Where the mean
 lies over a macro or a corridor, the 150 um limit therefore applies to the distance beyond the
 nearest row (23 and 19 um for the two inverters).
+
+
+Metal-only fix
+--------------
+
+Release 1.4 sets bit 37 of the winner word when the dump's scan waited for the previous winner word
+(``doc/interface.rst``, Held scans). It is built from release 1.3's spares on release 1.3's routed
+database, so the base layers stay as they are and only metal and vias change.
+
+The patched RTL adds two registers without reset. ``u_sequencer.scan_held`` is set in any cycle in
+which a dump waits with the pipeline empty and the result stream busy, and cleared in any cycle in
+which no dump waits. ``u_result.waited`` copies it at ``scan_start``, and the output register
+takes the copy into bit 37 with the winner word. ``dump_wait`` is reset, so ``scan_held`` is written
+from the first edge after ``rst_n`` and holds 0 whenever a dump begins to wait. ``waited`` is
+written at every scan start, before the winner word that reads it. Sampling the flag when the
+dump becomes due would report waits that never happen, since the scan can only begin once the
+pipeline has drained.
+
+The cone is the logic between release 1.3's nets and these two registers (``eco/fix_1_4.v``). Its
+inputs are nets that release 1.3 already has: ``u_sequencer._120_`` is the OR of the eight stage
+bits (found by simulating every net of the netlist against the function), ``_356_`` is the result
+stream's busy signal on its way to the sequencer, ``u_result._0537_`` is the load of the winner word
+(``load && winner_next``), and ``u_result._0516_`` is release 1.3's next state of ``res_data[37]``.
+That next state is 0 whenever the winner word loads, so the new one is its OR with
+``winner_load && waited``. The points where the cone meets the design are listed in
+``eco/fix_1_4.json``. Synthesis maps the cone onto the spare masters alone (2 ``a21oi``, 3 ``inv``,
+1 ``mux2``, 1 ``nor2``), and the mapping is proved equal to the cone (``make p14-cone``). A copy
+with two inputs swapped fails the proof (``make spare-fix-cone-fault``).
+
+``flow/fix_plan.py`` binds each register to one of the six free spare flops nearest the nets it
+reads and feeds, binds the gates with the adequacy analysis's binding, and keeps the pair of flops
+whose binding adds the least wire. Distance is from the spare's centre to the mean of its
+connections:
+
+====================== ============ ========================= ==========
+Cell                   Master       Spare                     Distance
+====================== ============ ========================= ==========
+``scan_held``          ``sdfrbpq``  ``spare_c01_03_dff_0``    (203, 444)
+``waited``             ``sdfrbpq``  ``spare_c03_03_dff_0``    (511, 452)
+not ``dump_wait``      ``inv_1``    ``spare_c01_03_inv_0``    16.8 um
+pipeline empty         ``inv_1``    ``spare_c01_02_inv_0``    75.4 um
+set or hold            ``a21oi_1``  ``spare_c01_03_a21oi_0``  33.4 um
+``scan_held`` next     ``nor2_1``   ``spare_c01_03_nor2_3``   6.8 um
+``waited`` next        ``mux2_1``   ``spare_c02_03_mux2_0``   5.8 um
+bit 37 term            ``a21oi_1``  ``spare_c05_03_a21oi_0``  20.3 um
+bit 37 next            ``inv_1``    ``spare_c05_03_inv_0``    50.2 um
+====================== ============ ========================= ==========
+
+The flops are given by place in um. The sequencer lies near x = 240 um and the output register
+at x = 841 um, so the new wire is mostly the ``waited`` net across slice 0's channel. Its length is
+1418 um of logic wire as half-perimeters, plus 136 um from the two flops to their clock leaves and
+scan enables.
+
+Clock. Each flop joins the nearest ``clk`` leaf with a free load: ``spare_c01_03_dff_0`` goes onto
+``clknet_leaf_55_clk`` (7 loads, 57.9 um away) and ``spare_c03_03_dff_0`` onto
+``clknet_leaf_62_clk`` (4 loads, 24.9 um). No leaf goes above the fanout limit of 8, so the
+cluster's spare ``buf_8`` stays free and no sink moves.
+
+Scan. Each flop is spliced between two neighbouring flops of a chain, and its scan enable joins the
+nearest scan-enable net with a free load (``net2008`` and ``net2102``, both at 8 loads after). The
+chains with room (3, 5 and 7) lie 0.3 to 1.2 mm from the flops, and a splice there would hang a
+leg of that length on a functional output. The flops therefore go into the local chains 0 and 1,
+and four flops move one chain on, each between chains that meet, so that chains 0 to 7 end at 414
+flops but for chain 7 at 413:
+
+============================================ ======== ======== ============
+Change                                       From     To       Added wire
+============================================ ======== ======== ============
+``spare_c01_03_dff_0`` spliced               --       0        0.4 um
+``spare_c03_03_dff_0`` spliced               --       1        1.6 um
+``g_slice[0].u_slice.peak[104]`` moved       0        1        3.9 um
+``g_slice[0].u_slice.peak[118]`` moved       1        3        -0.4 um
+``u_result.res_valid`` moved                 1        4        -1.9 um
+``g_slice[2].u_slice.hold[103]`` moved       4        5        -1.4 um
+============================================ ======== ======== ============
+
+The longest new leg is 143.7 um, from ``u_sequencer.corr_q[0]`` to ``spare_c01_03_dff_0``, and it
+runs from the buffered copy (``net251``) that already fed the next flop, so no functional output
+carries it. Every other leg is under 80 um. The heaviest net that a leg joins carries 0.14 pF
+(``net440``, a buffer's output). From placement estimates on release 1.3's database
+(``make p14-plan-timing``), the connected pins have at least 1.705 ns of setup and 0.467 ns of hold
+slack in functional mode at the slow corner, 26.6 ns of setup in shift mode, and 0.147 ns of hold
+in shift mode at the fast corner.
+
+The edits (``make p14-plan``) disconnect 37 pins from their tie nets or old scan nets, create 9 nets
+and make 46 connections. Forty nets change pins, 7 of them tie nets that lose loads. The layout
+stage (``flow/spare_fix.tcl``) applies them on release 1.3's final database, removes the wires of
+the touched nets, routes them incrementally, checks antennas and stops on any violation, since a
+diode would be a new cell. It checks that no cell was added, removed, moved or resized.
+
+The goals, written before the layout run (``make p14-goals``): no cell added, removed or moved;
+at most 72 nets rerouted (the 40 whose pins change and 32 pushed aside, release 1.3's 387 such nets
+per 24.9 mm of new wire applied to the plan's 2.07 mm, scan legs included); and at most 48.38 mW
+of workload power (release 1.3's 47.888 mW, 9.2 uW for the clocks of the two flops from the kit's
+typical Liberty, and 1%).

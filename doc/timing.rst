@@ -32,6 +32,16 @@ them. Setup at the slow corner fell to +0.481 ns on the same worst path, the typ
 corners' setup and every hold figure moved by under 1 ps, sign-off's clock skew rose from 98.3 to
 103.7 ps and the mean insertion by 1 ps.
 
+Release 1.4's fix (run r27) rewired nine spares in metal and rerouted 41 nets: the 40 whose pins
+changed and one neighbour. Setup at the slow corner fell to +0.474 ns on the same worst path, in
+slice 0, whose launch clock leaf and one gate's load grew by about 1 fF from new wires nearby; every
+other slack figure moved by under 2 ps, and shift mode by under 0.1 ps. The new paths are far from
+critical: ``res_data[37]`` has 1.7 ns of setup slack at the slow corner and the two new registers
+more than 4 ns, from placement estimates before the run. The two spare flops joined clock leaves
+``clknet_leaf_55_clk`` and ``clknet_leaf_62_clk``; the clock report counts 3311 registers on ``clk``
+with insertion from 1.668 to 1.777 ns at the slow corner and a skew of 0.109 ns, and sign-off's
+clock skew reads 103.8 ps (103.7 ps before).
+
 Every path into or out of an SRAM is timed with the kit's SRAM Liberty models, whose setup, hold
 and clock-to-output figures we could not check against silicon or a transistor-level run. Figures
 on those paths are estimates.

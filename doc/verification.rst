@@ -196,6 +196,55 @@ them (run r23):
   exactly its length, found from the netlist. It was seen to fail on netlist copies with a cut link,
   a scan enable tied low, a bypassed flop and a wrong length.
 
+Release 1.4
+-----------
+
+Release 1.4 changes the RTL (``eco/rtl_1_4.patch``) and the bench (``eco/tb_1_4.patch``), which was
+written from the specification's rule (``doc/interface.rst``, Held scans) without reading the RTL
+patch. The scoreboard works out the processing cycle of every kept cell, zero-filled ones included,
+and the cycle in which each winner word is taken, predicts bit 37 of every winner word and checks
+bits 39:38 for zero. A new part, ``held_scans``, runs inside ``backpressure``: a ready host; the
+previous winner word taken in ``P + 7`` and ``P + 8`` (0) and in ``P + 9`` and ``P + 10`` (1); a
+stream held over three dump periods, then ``P + 8``; zero-filled last milliseconds; last cells
+offered 6 or 7 cycles late; a winner word held across a configuration clear; ``rst_n`` while a scan
+waits; and a one-cell grid. The reference model gives the bit from the same two cycles, with closed
+cases in ``make model-check`` (68 pass).
+
+- On release 1.3's sources with the new bench, ``backpressure`` fails with 21 errors (every case that
+  should read 1 reads 0, for example ``previous winner word taken in P + 9: bit 37 of the winner word
+  of dump 3 is 0, 1 expected``) and ``config`` with 1 (its stream held across the next dump); the
+  other ten runs pass. On release 1.4's sources all twelve runs pass; ``backpressure`` sees 14 winner
+  words with the bit set and ``config`` one.
+- The planted fault ``eco/faults/waited_at_due.patch`` (the flag sampled when the dump becomes due,
+  review finding M1) fails ``backpressure`` with 13 errors, such as ``previous winner word taken in
+  P + 7: ... is 1, 0 expected``; it is a ``[[fault]]`` of release 1.4's sign-off.
+- Sign-off's bench, coverage and mutants on release 1.4 (run r27): all runs pass, 100% of lines and
+  branches with the same exclusion, mutants 30 of 30 and 19 of 20. The survivor is
+  ``u_result.active`` stuck at 0 in ``result_busy``, which releases 1.0 to 1.3 proved equivalent and
+  whose proof no longer finished. Read from the RTL it is still invisible: ``active`` without
+  ``res_valid`` happens only in the cycle after ``scan_done``, when ``dump_wait`` has just fallen,
+  and both readers of ``result_busy`` are gated by ``dump_wait``. No test was added, since none can
+  show it; this rests on reading, not on a proof.
+- The gate-level runs of the bench on the synthesized and the final netlist pass (sign-off's
+  ``gatesim``, run r27).
+- ``make p14-lockstep`` and ``make p14-lockstep-netlist``: release 1.3's RTL beside release 1.4's RTL
+  and final netlist, every functional output in every cycle with bit 37 of winner words left out: 0
+  mismatches, and bit 37 differed in 1 of 19 winner words (``result_stall``). The check fails when it
+  sees no differing word, and ``make p14-lockstep-unmasked``, which compares the bit too, must fail on
+  it alone (873 port cycles).
+- ``make p14-scan-shift``: chains 0 to 6 return their pattern after 414 shifts, chain 7 after 413 and
+  chain 8 after 38, through the two used spare flops and the four moved ones. The chain tracer and
+  the layout check count a wired spare flop as a scan flop only when its chain reaches it, its scan
+  enable comes from ``scan_en`` and its clock from a clock port; they fail on copies with a used
+  spare flop off its chain, with its scan enable tied and with its clock tied.
+- ``make p14-check-spares``: 9 spares used as the plan says, reset still tied on the flops, 1543
+  spares still tied and open. ``make p14-check-spares-faults`` plants release 1.3's four faults and
+  five new ones (a used input left on its tie, a free spare wired, a used flop's reset moved, a plan
+  that misses a wired spare, a plan that binds a tied one), and the check fails on each.
+- ``make p14-equivalence`` and sign-off's ``equiv`` and ``rtl``: the final netlist, with the two spare
+  flops in place of ``u_sequencer.scan_held`` and ``u_result.waited``, equals release 1.4's sources.
+  ``make p14-xcheck`` and ``make p14-long-runs`` pass on them.
+
 Weaknesses
 ----------
 
@@ -226,6 +275,12 @@ Weaknesses
   branch in the simulator, so an unknown enable can hide.
 - Scan capture, a reset through the bypass with ``rst_n`` low, shift with cell delays and the SRAMs
   are not simulated. Shift timing is sign-off's ``shift`` mode.
-- No spare cell is simulated in use. The spare check reads the layout's connections, not the
-  cells' behaviour, and the adequacy analysis ignores drive strength, timing and the buffers a long
-  new net would need.
+- Nine spare cells are in use in release 1.4 and run in the gate-level bench and the lockstep check
+  on the final netlist; the other spares are not simulated. The spare check reads the layout's
+  connections, not the cells' behaviour, and the adequacy analysis ignores drive strength, timing
+  and the buffers a long new net would need.
+- Bit 37 is set only in ``backpressure`` and ``config``; the random runs (seeds 1, 2 and 19) hold
+  ``res_ready`` too briefly to make a scan wait, and the lockstep check sees one such word in 19.
+- The specification does not give, at the ports, the processing cycle of a ``corr_som`` held
+  through a zero-filled dump's scan. The bench accepts either value of bit 37 wherever that cycle
+  would decide it; no run reached such a case.

@@ -8,6 +8,43 @@ hard macro in IHP SG13G2 at 120 MHz with eight 512x64 SRAMs.
 
 ![Routed block](doc/layout.png)
 
+## Release 1.4
+
+Release 1.4 is the first fix made from the spare cells. Bit 37 of each winner word, `waited`, is
+now 1 when the dump's scan waited for the previous dump's winner word, so the host can see that the
+correlation port stayed closed for that long (`doc/interface.rst`, Held scans). Releases up to 1.3
+read 0 there. Everything else at the ports, the budgets, the throughput and the reset behaviour is
+unchanged. The fix changes metal and vias only: every cell, fill included, stands where release
+1.3 put it.
+
+- `eco/rtl_1_4.patch` adds two registers without reset: one set while a dump waits with the
+  pipeline empty and the result stream busy, and its copy at scan start, which the winner word
+  takes. `eco/tb_1_4.patch` makes the bench predict bit 37 of every winner word by the cycle rule,
+  with directed cases at the boundary.
+- The logic between release 1.3's nets and the two registers (`eco/fix_1_4.v`) is mapped onto the
+  spare masters alone and proved equal; `flow/fix_plan.py` binds it to 7 free spare gates and 2
+  spare flops of release 1.3's layout, nearest first, joins the flops to clock leaves and scan
+  enables with a free load, and splices them into the local scan chains, moving four flops one
+  chain on so that chains 0 to 7 stay within one flop (`doc/plan.rst`, Metal-only fix).
+- `flow/spare_fix.tcl` rewires them on release 1.3's final database, with no cell added, removed
+  or moved, and routes the 40 touched nets incrementally: no overflow, no router violation, no
+  antenna violation (`make p14-layout p14-views`).
+- `signoff/altair_bse_1_4.toml` signs it off with the same locked limits, a `[frozen]` table that
+  holds ports, pins, pin order, outline, base layers and clock tree to release 1.3's layout with
+  only the two used spare flops excepted, and goals written from the plan before the layout ran: no
+  cell added, removed or moved, at most 72 nets rerouted and 48.38 mW.
+- The lockstep check runs release 1.3's RTL beside release 1.4's RTL and final netlist with bit 37
+  of winner words left out; the spare check reads the 9 used spares as used and the rest as tied;
+  `views/altair_bse_spares.txt` lists the 2021 spares and ties still free.
+
+On the working tree (run r27, `runs/r27_fix_release_1_4.rst`) `signoff run
+signoff/altair_bse_1_4.toml` gave **SIGNOFF PASS** (32 checks with the lock, the frozen base layers,
+the goals, three planted faults and the released views). No cell was added, removed or moved; 41
+nets were rerouted against a goal of 72; setup slack is +0.474 ns (+0.481 ns before, on the same
+path), hold slack +0.059 ns, workload power 47.90 mW against 48.38, IR drop 0.060%, DRC 0 with the
+main rules, LVS clean. The bench's new cases fail on release 1.3's RTL and pass on release 1.4's
+and on its final netlist. The release run from a fresh clone is run r28.
+
 ## Release 1.3
 
 Release 1.3 adds spare cells, so that the next fix can change metal and vias alone and keep the
@@ -95,13 +132,15 @@ What is signed off: for every release, the RTL against the specification (bench 
 netlists, coverage, mutants), equivalence, crossings, setup and hold in both modes at the slow,
 typical and fast corners with extracted parasitics and 5% OCV, electrical rules, placement,
 routing, antennas, the grid, workload power and static IR drop, DRC with the kit's main rules and
-LVS, the throughput and outline goals; for releases 1.1 to 1.3 also the frozen layout, the ECO's
-goals, the planted faults and the released views against a rebuild. The project's own checks cover
+LVS, the throughput and outline goals; for releases 1.1 to 1.4 also the frozen layout (the base
+layers for release 1.4), the ECO's goals, the planted faults and the released views against a
+rebuild. The project's own checks cover
 the floorplan and scan targets, the keep-out in the abstract and the GDS, global-route overflow,
 the clock tree, the timing models against the flat layout, the flow's IR drop, a four-state reset
 simulation, a shift through every scan chain, the longest bench runs and the ECO's netlist against
-its patched RTL, on each ECO's layout, netlist and patched sources, for releases 1.2 and 1.3 the
-lockstep check, and for release 1.3 the spare check and the spare adequacy analysis.
+its patched RTL, on each ECO's layout, netlist and patched sources, for releases 1.2 to 1.4 the
+lockstep check, for releases 1.3 and 1.4 the spare check, for release 1.3 the spare adequacy
+analysis, and for release 1.4 the proof of the mapped cone and the plan's timing.
 
 What is not, or only in part:
 
@@ -128,9 +167,17 @@ What is not, or only in part:
   cone needs 47 mapped cells within 150 um and ties are a quarter of the count. The adequacy
   analysis applies its 150 um limit beyond the nearest row where a cell's connections centre over
   the SRAMs: two inverters of release 1.2's cone stand 214 and 199 um from that centre, as release
-  1.2's own cells do up to 252 um (`doc/plan.rst`). No spare has been used in a fix yet.
+  1.2's own cells do up to 252 um (`doc/plan.rst`).
 - Placing the spares moved the wires of 387 neighbour nets, 19 clock leaf nets among them, which
   cost 6 ps of setup and 5.4 ps of clock skew. A metal-only fix will do the same around its pins.
+- Release 1.4's mutant draw leaves one survivor in control logic (19 of 20), `u_result.active`
+  stuck at 0 in the result stream's busy signal. Releases 1.0 to 1.3 proved it equivalent; on 1.4
+  the proof did not finish, and reading the RTL shows no port can see it (`doc/verification.rst`).
+- Bit 37 is set only in the `backpressure` and `config` runs; the random runs never make a scan
+  wait. The specification gives no port-level cycle for a `corr_som` held through a zero-filled
+  dump's scan, where the bench accepts either value (no run reached it).
+- The full DRC deck on release 1.4's layout (`make drc-full`, run r29) was started with the release
+  and is expected, as on releases 1.0 and 1.3, to end in error on LU.c and LU.c1 after three hours.
 - The timing models' clock pin margin (3 to 8 ps) is a bound argued from the pin wire's delay and
   was tried only with a `sg13g2_buf_4` driver (`runs/r24_views_derated_arcs.rst`).
 - The block's shapes run up to the keep-out's edges (fill cell N-well 0.145 um away), so the chip
@@ -219,12 +266,12 @@ core 2125.92 x 1629.18 um, with the keep-out in its northeast corner. `doc/plan.
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | floorplan, power grid, scan, clock tree, routing and view scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks and the power estimate |
-| `verif/` | the lockstep bench of releases 1.2 and 1.3 against 1.1 and the macro enable counter |
+| `verif/` | the lockstep bench of releases 1.2 and 1.3 against 1.1 and of 1.4 against 1.3, and the macro enable counter |
 | `tools/` | synthesis script and the commands of the team's tools; see `tools/README.rst` |
-| `eco/` | the RTL and bench patches of releases 1.1 and 1.2, their design files, the planted faults and the make includes of the three ECOs |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 (`altair_bse_eco.toml`), 1.2 (`altair_bse_1_2.toml`) and 1.3 (`altair_bse_1_3.toml`), the block settings they share, locked limits and the list of open items (`signoff/pending`) |
+| `eco/` | the RTL and bench patches of releases 1.1, 1.2 and 1.4, their design files, release 1.4's fix cone and its cut, the planted faults and the make includes of the four ECOs |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 (`altair_bse_eco.toml`), 1.2 (`altair_bse_1_2.toml`), 1.3 (`altair_bse_1_3.toml`) and 1.4 (`altair_bse_1_4.toml`), the block settings they share, locked limits and the list of open items (`signoff/pending`) |
 | `doc/` | plan, interface specification, design review, verification, integration notes, timing and congestion note, pictures |
-| `views/` | release 1.3's abstract, timing models and spare list, generated by `make p13-views` |
+| `views/` | release 1.4's abstract, timing models and list of free spares, generated by `make p14-views` |
 | `runs/` | run table (`runs/runs.csv`) and records of the runs that decided something |
 
 ## Tools needed
@@ -239,8 +286,9 @@ core 2125.92 x 1629.18 um, with the keep-out in its northeast corner. `doc/plan.
 
 ```
 make ci          # the test command: model checks; lock, design, bench, coverage and mutants of
-                 # releases 1.0, 1.1 and 1.2; the lockstep check on the RTL; long bench runs; flow
-                 # to placement; floorplan and scan check; equivalence; early sign-off
+                 # releases 1.0, 1.1, 1.2 and 1.4, lock and design of 1.3; the lockstep check on
+                 # the RTL; long bench runs; flow to placement; floorplan and scan check;
+                 # equivalence; early sign-off
 make gds views   # release 1.0 from the frozen sources to GDS and its views in build/flow/views
 make eco-layout eco-views  # the ECO on release 1.0's layout, and release 1.1's views in build/eco/views
 make p12-layout p12-views  # the power ECO on release 1.1's layout, and release 1.2's views
@@ -250,14 +298,18 @@ make p13-plan p13-goals    # release 1.3's spare plan and the sign-off goals it 
 make p13-layout p13-views  # the spares on release 1.2's layout, and release 1.3's views
 make p13-release-views     # copies release 1.3's abstract, timing models and spare list into views/
 make spare-adequacy        # two earlier cones mapped onto the spares and bound to them
-make signoff     # releases 1.0 to 1.3, each with its sign-off, then the own checks of the ECOs
-make drc-full    # the kit's DRC deck with its extra rules on release 1.3 (over three hours)
+make p14-cone p14-plan p14-plan-timing p14-goals  # release 1.4's cone on the spare masters, its
+                           # binding, clock and scan plan, the plan's timing and the goals
+make p14-layout p14-views  # the fix in metal on release 1.3's layout, and release 1.4's views
+make p14-release-views     # copies release 1.4's abstract, timing models and free spares into views/
+make signoff     # releases 1.0 to 1.4, each with its sign-off, then the own checks of the ECOs
+make drc-full    # the kit's DRC deck with its extra rules on release 1.4 (over three hours)
 make drc-latchup # the latch-up rules LU.c and LU.c1 tile by tile (about 20 minutes)
 ```
 
 The project's own checks cover what the sign-off command does not measure. Each has a target for
 release 1.0 (`check-layout`, ...), and one for each ECO (`eco-check-layout`, `p12-check-layout`,
-`p13-check-layout`, ...); `make signoff` runs those of the ECOs.
+`p13-check-layout`, `p14-check-layout`, ...); `make signoff` runs those of the ECOs.
 
 | Target | Check |
 |---|---|
@@ -269,9 +321,12 @@ release 1.0 (`check-layout`, ...), and one for each ECO (`eco-check-layout`, `p1
 | `xcheck` | a four-state simulation in which no control output is unknown after reset |
 | `scan-shift` | a shift through every scan chain of the final netlist |
 | `long-runs` | bench runs too long for the sign-off's list: every accumulator saturated, the largest noise sum |
-| `eco-equivalence`, `p12-equivalence`, `p13-equivalence` | each ECO's final netlist against its patched RTL |
+| `eco-equivalence`, `p12-equivalence`, `p13-equivalence`, `p14-equivalence` | each ECO's final netlist against its patched RTL |
 | `lockstep`, `lockstep-netlist`, `lockstep-faults`, `p13-lockstep-netlist` | release 1.2's RTL and the final netlists of releases 1.2 and 1.3 against release 1.1's RTL, cycle by cycle, with macro words and enables; the planted faults |
+| `p14-lockstep`, `p14-lockstep-netlist`, `p14-lockstep-unmasked` | release 1.4's RTL and final netlist against release 1.3's RTL, with bit 37 of winner words left out and counted; the same without the mask must fail on that bit alone |
 | `p13-check-spares`, `p13-check-spares-faults` | every spare where the plan puts it, inputs tied, outputs open, every cell within reach; four planted faults |
+| `p14-check-spares`, `p14-check-spares-faults` | the spares that release 1.4 uses wired as its plan says, the rest as in release 1.3; nine planted faults |
+| `spare-fix-cone-fault` | the proof of release 1.4's mapped cone fails on a copy with two inputs swapped |
 | `spare-adequacy` | release 1.1's cone and one slice's cone of release 1.2, mapped onto the spare masters, bound to free spares within 150 um |
 
 `build/` may be a link to a folder on a cache disk. A stage is redone when the content of its
