@@ -43,7 +43,16 @@ the goals, three planted faults and the released views). No cell was added, remo
 nets were rerouted against a goal of 72; setup slack is +0.474 ns (+0.481 ns before, on the same
 path), hold slack +0.059 ns, workload power 47.90 mW against 48.38, IR drop 0.060%, DRC 0 with the
 main rules, LVS clean. The bench's new cases fail on release 1.3's RTL and pass on release 1.4's
-and on its final netlist. The release run from a fresh clone is run r28.
+and on its final netlist.
+
+Release 1.4 is commit `048a66a`. In a fresh clone of it, `make signoff` rebuilt releases 1.0 to 1.3
+and signed them off (**SIGNOFF PASS**, 30, 32, 32 and 32 checks, and their own checks 9 of 9, 12 of
+12 and 11 of 11), built the fix in metal and signed it off (**SIGNOFF PASS**, 33 checks with the
+lock, the frozen base layers, the goals, the planted faults and the released views), and the own
+checks on release 1.4 passed 15 of 15, in 111 minutes. Releases 1.1 to 1.3 came out byte for byte as
+in run r25's clone. The release run (`signoff run signoff/altair_bse_1_4.toml --release`) then gave
+**SIGNOFF PASS** with nothing pending (run r28, `runs/r28_release_1_4.rst`). The abstract, timing
+models and free spare list in `views/` are release 1.4's; release 1.3's stay at its commit.
 
 ## Release 1.3
 
@@ -176,8 +185,9 @@ What is not, or only in part:
 - Bit 37 is set only in the `backpressure` and `config` runs; the random runs never make a scan
   wait. The specification gives no port-level cycle for a `corr_som` held through a zero-filled
   dump's scan, where the bench accepts either value (no run reached it).
-- The full DRC deck on release 1.4's layout (`make drc-full`, run r29) was started with the release
-  and is expected, as on releases 1.0 and 1.3, to end in error on LU.c and LU.c1 after three hours.
+- The full DRC deck on release 1.4's layout (`make drc-full`, run r29) ended in error on LU.c and
+  LU.c1 after 3 hours 4 minutes, as on releases 1.0 and 1.3; every other main and extra rule found 0
+  markers. LU.c and LU.c1 tile by tile: run r29.
 - The timing models' clock pin margin (3 to 8 ps) is a bound argued from the pin wire's delay and
   was tried only with a `sg13g2_buf_4` driver (`runs/r24_views_derated_arcs.rst`).
 - The block's shapes run up to the keep-out's edges (fill cell N-well 0.145 um away), so the chip
