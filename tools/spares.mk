@@ -73,8 +73,9 @@ spare-adequacy-plan: spare-cones
 
 # FIX CONE
 # A fix's cone (FIX_SOURCE, module FIX_MODULE) mapped by gatesyn onto the combinational spare masters
-# alone, and the mapping proved equal to the source by eqcheck. spare-fix-cone-fault proves a copy with
-# two inputs of its first a21oi swapped, which must fail.
+# alone, and the mapping proved equal to the source by eqcheck. spare-fix-cone-fault proves a copy of
+# that mapping with two inputs of its first a21oi swapped, which must fail; it leaves the mapping as
+# it is, so that nothing built from it goes stale.
 FIX_DIR ?= $(ROOT)/build/eco_1_4/fix
 FIX_SOURCE ?= eco/fix_1_4.v
 FIX_MODULE ?= fix_1_4
@@ -101,7 +102,8 @@ spare-fix-cone:
 	$(call fix_prove,$(FIX_DIR)/equivalence,$(FIX_DIR)/$(FIX_MODULE)_mapped.v)
 	[ "$$(cat $(FIX_DIR)/equivalence/exit_code)" -eq 0 ]
 
-spare-fix-cone-fault: spare-fix-cone
+spare-fix-cone-fault:
+	@[ -f $(FIX_DIR)/$(FIX_MODULE)_mapped.v ] || { echo "spare-fix-cone-fault: run spare-fix-cone first"; exit 1; }
 	mkdir -p $(FIX_DIR)/fault
 	awk '/sg13g2_a21oi_1/ && !done { inside = 1 } inside && /\.A1\(/ { sub(/\.A1\(/, ".B1_("); } \
 		inside && /\.B1\(/ && !/B1_/ { sub(/\.B1\(/, ".A1("); } inside && /\);/ { inside = 0; done = 1 } \
