@@ -492,7 +492,7 @@ That next state is 0 whenever the winner word loads, so the new one is its OR wi
 ``winner_load && waited``. The points where the cone meets the design are listed in
 ``eco/fix_1_4.json``. Synthesis maps the cone onto the spare masters alone (2 ``a21oi``, 3 ``inv``,
 1 ``mux2``, 1 ``nor2``), and the mapping is proved equal to the cone (``make p14-cone``). A copy
-with two inputs swapped fails the proof (``make spare-fix-cone-fault``).
+with two inputs swapped fails the proof (``make p14-cone-fault``).
 
 ``flow/fix_plan.py`` binds each register to one of the six free spare flops nearest the nets it
 reads and feeds, binds the gates with the adequacy analysis's binding, and keeps the pair of flops

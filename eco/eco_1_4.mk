@@ -9,7 +9,7 @@ P14_PATCHES := $(P12_PATCHES) eco/rtl_1_4.patch eco/tb_1_4.patch
 P14_RTL_FILES := $(patsubst rtl/%,$(P14_SRC)/rtl/%,$(RTL_FILES))
 P14_CONFIG := signoff/altair_bse_1_4.toml
 
-.PHONY: p14-sources p14-synth p14-function p14-cone p14-plan p14-plan-timing p14-goals p14-layout p14-views \
+.PHONY: p14-sources p14-synth p14-function p14-cone p14-cone-fault p14-plan p14-plan-timing p14-goals p14-layout p14-views \
 	p14-release-views p14-equivalence p14-signoff-run p14-check-layout p14-check-overflow p14-clock-report \
 	p14-compare-views p14-ir p14-xcheck p14-long-runs p14-scan-shift p14-check-spares p14-check-spares-faults \
 	p14-own-checks p14-picture
@@ -54,6 +54,9 @@ $(P14_MAPPED): eco/fix_1_4.v $(P13_PLAN)
 	$(MAKE) --no-print-directory spare-fix-cone FIX_DIR=$(P14_FIX) FIX_SOURCE=eco/fix_1_4.v FIX_MODULE=fix_1_4
 
 p14-cone: $(P14_MAPPED)
+
+p14-cone-fault: $(P14_MAPPED)
+	$(MAKE) --no-print-directory spare-fix-cone-fault FIX_DIR=$(P14_FIX) FIX_SOURCE=eco/fix_1_4.v FIX_MODULE=fix_1_4
 
 # PLAN
 # Free spares of release 1.3's layout bound to the mapped cells and the two registers, nearest first,
@@ -213,7 +216,7 @@ p14-check-spares-faults: $(P14_GDS) $(P13_PLAN) $(P14_EDITS)
 p14-own-checks: $(P14_GDS)
 	scripts/ci_steps.sh p14-check-layout p14-check-overflow p14-clock-report p14-compare-views p14-ir p14-xcheck \
 		p14-long-runs p14-scan-shift p14-equivalence p14-lockstep p14-lockstep-netlist p14-lockstep-unmasked \
-		p14-check-spares p14-check-spares-faults spare-fix-cone-fault
+		p14-check-spares p14-check-spares-faults p14-cone-fault
 
 # PICTURE
 # The used spares and the fix's new nets, from the sequencer to the output register.

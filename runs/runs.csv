@@ -24,3 +24,4 @@ r25,19e5b5d,release,0.481,0.000,0.059,0,0,432947,19807,r25_release_1_3.rst
 r26,19e5b5d,drc-full,,,,,0,,,r26_full_drc_release_1_3.rst
 r27,5dc4fe6,eco-signoff,0.474,0.000,0.059,0,0,432947,19884,r27_fix_release_1_4.rst
 r28,048a66a,release,0.474,0.000,0.059,0,0,432947,19884,r28_release_1_4.rst
+r29,048a66a,drc-full,,,,,0,,,r29_full_drc_release_1_4.rst

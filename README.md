@@ -187,7 +187,8 @@ What is not, or only in part:
   dump's scan, where the bench accepts either value (no run reached it).
 - The full DRC deck on release 1.4's layout (`make drc-full`, run r29) ended in error on LU.c and
   LU.c1 after 3 hours 4 minutes, as on releases 1.0 and 1.3; every other main and extra rule found 0
-  markers. LU.c and LU.c1 tile by tile: run r29.
+  markers. LU.c and LU.c1 tile by tile found 0 markers in 63 tiles (run r29), the own stand-in, not a
+  sign-off pass.
 - The timing models' clock pin margin (3 to 8 ps) is a bound argued from the pin wire's delay and
   was tried only with a `sg13g2_buf_4` driver (`runs/r24_views_derated_arcs.rst`).
 - The block's shapes run up to the keep-out's edges (fill cell N-well 0.145 um away), so the chip
@@ -336,7 +337,7 @@ release 1.0 (`check-layout`, ...), and one for each ECO (`eco-check-layout`, `p1
 | `p14-lockstep`, `p14-lockstep-netlist`, `p14-lockstep-unmasked` | release 1.4's RTL and final netlist against release 1.3's RTL, with bit 37 of winner words left out and counted; the same without the mask must fail on that bit alone |
 | `p13-check-spares`, `p13-check-spares-faults` | every spare where the plan puts it, inputs tied, outputs open, every cell within reach; four planted faults |
 | `p14-check-spares`, `p14-check-spares-faults` | the spares that release 1.4 uses wired as its plan says, the rest as in release 1.3; nine planted faults |
-| `spare-fix-cone-fault` | the proof of release 1.4's mapped cone fails on a copy with two inputs swapped |
+| `p14-cone-fault` | the proof of release 1.4's mapped cone fails on a copy with two inputs swapped |
 | `spare-adequacy` | release 1.1's cone and one slice's cone of release 1.2, mapped onto the spare masters, bound to free spares within 150 um |
 
 `build/` may be a link to a folder on a cache disk. A stage is redone when the content of its
