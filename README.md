@@ -27,8 +27,8 @@ unchanged. The fix changes metal and vias only: every cell, fill included, stand
   enables with a free load, and splices them into the local scan chains, moving four flops one
   chain on so that chains 0 to 7 stay within one flop (`doc/plan.rst`, Metal-only fix).
 - `flow/spare_fix.tcl` rewires them on release 1.3's final database, with no cell added, removed
-  or moved, and routes the 40 touched nets incrementally: no overflow, no router violation, no
-  antenna violation (`make p14-layout p14-views`).
+  or moved, and routes the 40 touched nets incrementally: no overflow, one router violation in the
+  first pass and none after the second, no antenna violation (`make p14-layout p14-views`).
 - `signoff/altair_bse_1_4.toml` signs it off with the same locked limits, a `[frozen]` table that
   holds ports, pins, pin order, outline, base layers and clock tree to release 1.3's layout with
   only the two used spare flops excepted, and goals written from the plan before the layout ran: no
