@@ -37,7 +37,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_sdc -read_dir /opt/signoff constraints/flow.sdc
+# A grade of the engine names its own constraints.
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/flow.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # The channels' wires cost layout more than the estimate sees, so synthesis aims 0.75 ns early on clk.
 set_clock_uncertainty -setup 1.0 [get_clocks clk]
@@ -60,4 +62,4 @@ report_checks -path_count 20 > $out/paths.txt
 write_netlist -flat -paths $out/altair_bse.v
 write_register_record -flat $out/registers.tsv
 write_reference $out/reference.v
-file copy -force constraints/flow.sdc $out/altair_bse.sdc
+file copy -force $sdc_file $out/altair_bse.sdc
