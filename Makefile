@@ -6,6 +6,12 @@ NUM_CORES ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
+# A grade of the engine runs this flow with a build folder, sources, constraints and flow settings of its
+# own (grade/flow_133.mk). These defaults build releases 1.0 to 1.4.
+FLOW_CONFIG := flow/config.mk
+FLOW_CONFIG_FILES := flow/config.mk
+SDC_DIR := constraints
+
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/sim.mk
 include $(ROOT)/tools/power.mk
@@ -16,7 +22,7 @@ RESULTS := $(BUILD)/results/ihp-sg13g2/altair_bse/base
 PICTURE := $(BUILD)/pictures/placed.png
 CHECK_FLOORPLAN_REPORT := $(BUILD)/check_floorplan.txt
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) \
 	BUILD_DIR=$(BUILD) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL)
 
 .PHONY: all synth floorplan place cts route gds views release-views compare-views clock-report ir check-layout picture picture-routed check-floorplan equivalence ci-flow clean-flow FORCE
@@ -34,7 +40,7 @@ endef
 
 # SYNTHESIS
 SYNTH_NETLIST := $(SYNTH_DIR)/altair_bse.v
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/flow.sdc constraints/func.sdc
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_DIR)/flow.sdc $(SDC_DIR)/func.sdc
 
 $(STAMPS)/synth.hash: FORCE
 	@$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_TOOL_VERSION))
@@ -58,8 +64,8 @@ $(BUILD)/libs/%.lib: $(PLATFORM_DIR)/lib/%.lib
 
 # FLOORPLAN
 FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_DIR)/altair_bse.sdc constraints/func.sdc $(SRAM_LIBS) \
-	flow/config.mk flow/floorplan.py flow/macro_place.tcl flow/pins.tcl flow/make_tracks.tcl \
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SYNTH_DIR)/altair_bse.sdc $(SDC_DIR)/func.sdc $(SRAM_LIBS) \
+	$(FLOW_CONFIG_FILES) flow/floorplan.py flow/macro_place.tcl flow/pins.tcl flow/make_tracks.tcl \
 	flow/fastroute.tcl flow/post_floorplan.tcl flow/scan_replace.tcl flow/ties.tcl flow/corridor_rows.tcl flow/pdn.tcl
 
 $(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) FORCE
@@ -77,7 +83,7 @@ floorplan: $(FLOORPLAN_ODB)
 
 # PLACEMENT
 PLACE_DEF := $(RESULTS)/3_place.def
-PLACE_INPUTS := $(FLOORPLAN_ODB) flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_final.tcl \
+PLACE_INPUTS := $(FLOORPLAN_ODB) $(FLOW_CONFIG_FILES) flow/scan_stitch.tcl flow/place_repair.tcl flow/place_final.tcl \
 	flow/export.tcl
 
 $(STAMPS)/place.hash: $(FLOORPLAN_ODB) FORCE
@@ -91,7 +97,7 @@ place: $(PLACE_DEF)
 
 # CLOCK TREE
 CTS_ODB := $(RESULTS)/4_cts.odb
-CTS_INPUTS := $(PLACE_DEF) flow/config.mk flow/cts.mk flow/cts_plan.tcl flow/cts_repair.tcl constraints/flow.sdc constraints/func.sdc
+CTS_INPUTS := $(PLACE_DEF) $(FLOW_CONFIG_FILES) flow/cts.mk flow/cts_plan.tcl flow/cts_repair.tcl $(SDC_DIR)/flow.sdc $(SDC_DIR)/func.sdc
 
 $(STAMPS)/cts.hash: $(PLACE_DEF) FORCE
 	@$(call stamp,$@,$(CTS_INPUTS),$(LAYOUT_TOOL_VERSION))
@@ -106,7 +112,7 @@ cts: $(CTS_ODB)
 # Global routing must end without overflow, also after each incremental repair, before the detailed
 # router starts. Fill cells (no decap) follow detailed routing.
 ROUTE_ODB := $(RESULTS)/5_route.odb
-ROUTE_INPUTS := $(RESULTS)/4_cts.def flow/config.mk flow/route.mk flow/grt_setup.tcl
+ROUTE_INPUTS := $(RESULTS)/4_cts.def $(FLOW_CONFIG_FILES) flow/route.mk flow/grt_setup.tcl
 LOGS := $(BUILD)/logs/ihp-sg13g2/altair_bse/base
 REPORTS := $(BUILD)/reports/ihp-sg13g2/altair_bse/base
 
@@ -129,7 +135,7 @@ route: $(ROUTE_ODB)
 GDS := $(RESULTS)/6_final.gds
 
 $(STAMPS)/gds.hash: $(ROUTE_ODB) FORCE
-	@$(call stamp,$@,$(RESULTS)/5_route.def flow/config.mk flow/route.mk,$(LAYOUT_TOOL_VERSION))
+	@$(call stamp,$@,$(RESULTS)/5_route.def $(FLOW_CONFIG_FILES) flow/route.mk,$(LAYOUT_TOOL_VERSION))
 
 $(GDS): $(STAMPS)/gds.hash
 	$(ORFS) do-finish do-gds
@@ -141,7 +147,7 @@ gds: $(GDS)
 # for each corner from its own parasitics, and each mode's constraints resolved at each corner.
 VIEWS := $(BUILD)/views
 VIEW_INPUTS := $(GDS) $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(SRAM_LIBS) \
-	$(FLOORPLAN_DIR)/plan.json constraints/func.sdc constraints/shift.sdc flow/views.sh flow/views.tcl \
+	$(FLOORPLAN_DIR)/plan.json $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc flow/views.sh flow/views.tcl \
 	flow/view_sdc.tcl flow/extract_rc.tcl flow/abstract_lef.py
 
 $(STAMPS)/views.hash: $(GDS) FORCE
@@ -169,7 +175,7 @@ CLOCK_RC_typ := rcnom
 
 clock-report: $(VIEWS)/altair_bse.lef
 	$(foreach corner,slow fast typ,CLOCK_DEF=$(RESULTS)/6_final.def CLOCK_SPEF=$(VIEWS)/altair_bse_$(CLOCK_RC_$(corner)).spef \
-		CLOCK_CORNER=$(corner) CLOCK_REPORT=$(REPORTS)/clock_$(corner).txt PLATFORM_DIR=$(PLATFORM_DIR) \
+		CLOCK_SDC=$(SDC_DIR)/func.sdc CLOCK_CORNER=$(corner) CLOCK_REPORT=$(REPORTS)/clock_$(corner).txt PLATFORM_DIR=$(PLATFORM_DIR) \
 		SRAM_LIB_DIR=$(BUILD)/libs openroad -exit scripts/clock_report.tcl > $(REPORTS)/clock_$(corner).log 2>&1 &&) true
 	cat $(REPORTS)/clock_slow.txt $(REPORTS)/clock_fast.txt $(REPORTS)/clock_typ.txt
 
@@ -246,6 +252,8 @@ include $(ROOT)/eco/eco.mk
 include $(ROOT)/eco/eco_1_2.mk
 include $(ROOT)/eco/eco_1_3.mk
 include $(ROOT)/eco/eco_1_4.mk
+include $(ROOT)/grade/grade_133.mk
+include $(ROOT)/grade/flow_133.mk
 include $(ROOT)/checks.mk
 include $(ROOT)/tools/lockstep.mk
 include $(ROOT)/tools/spares.mk
