@@ -281,6 +281,21 @@ from the acceptance of the ``corr_som`` that ends it: the first as if that
 cycles after the one before. No cell is processed during a memory clear or a
 scan.
 
+*Held correlation.* When cell ``N - 1`` of a dump's millisecond is
+zero-filled, the ``corr_som`` correlation that ended the millisecond is held
+through the scan. It is processed, as cell 0 of the next millisecond, one
+cycle before ``res_valid`` first goes high with this dump's first offset word
+(offset 0). With ``P`` the processing cycle of the dump's last cell and ``W``
+the cycle in which the previous dump's winner word is taken, that is cycle
+``P + N + 14`` when ``W <= P + 8`` or no dump has run since ``rst_n`` went
+high, and cycle ``W + N + 6`` when ``W >= P + 9``, which is when the scan
+waited. ``corr_ready`` goes high again in the same cycle as ``res_valid``,
+unless a taken configuration is waiting for its ``corr_som``. With ``N = 1``
+no millisecond can be short, so no correlation is held this way. The rule for
+bit 37 is unchanged. This cycle only gives ``P`` for the held correlation,
+which is cell 0 and so never the last cell of a dump, and the cells after it
+are processed from it as above.
+
 *The bit.* Let ``P`` be the processing cycle of the dump's last cell, cell
 ``N - 1`` of its millisecond, zero-filled or not. The scan may start in cycle
 ``P + 9``; the last cycle in which the previous dump's winner word can be
