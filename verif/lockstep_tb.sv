@@ -2,12 +2,20 @@
 `timescale 1ns/1ps
 
 // RELEASES
-// Release 1.1's RTL against release 1.2's design, or release 1.3's RTL against release 1.4's.
+// Release 1.1's RTL against release 1.2's design, release 1.3's RTL against release 1.4's, or release
+// 1.4's RTL against the 133 MHz grade.
 `ifdef LOCKSTEP_REFERENCE_1_3
 `define REFERENCE_TOP r13_altair_bse
 `define REFERENCE_RELEASE "1.3"
 `define REFERENCE_KEY "1_3"
 `define DESIGN_RELEASE "1.4"
+`define REFERENCE_MACRO_ENABLES
+`elsif LOCKSTEP_REFERENCE_1_4
+`define REFERENCE_TOP r14_altair_bse
+`define REFERENCE_RELEASE "1.4"
+`define REFERENCE_KEY "1_4"
+`define DESIGN_RELEASE "grade"
+`define REFERENCE_MACRO_ENABLES
 `else
 `define REFERENCE_TOP r11_altair_bse
 `define REFERENCE_RELEASE "1.1"
@@ -421,7 +429,7 @@ module lockstep_tb;
   endfunction
 
   function automatic logic [3:0] expected_reference_accesses(int macro, logic [4:0] offset, bit discard);
-`ifdef LOCKSTEP_REFERENCE_1_3
+`ifdef REFERENCE_MACRO_ENABLES
     return expected_accesses(macro, offset, discard);
 `else
     return ALL_ACCESSES;
