@@ -138,3 +138,44 @@ p14-lockstep-unmasked: $(P12_SRC)/.patched $(P14_SRC)/.patched
 		END { exit !(shown > 0 && other == 0) }' $$log \
 		|| { echo "$@: a mismatch other than bit 37 of res_data"; exit 1; }; \
 	echo "$@: fails on bit 37 of res_data alone, $$1 port cycles; $$(sed -n 's/^LOCKSTEP waited: //p' $$log)"
+
+# RELEASE 1.4 AGAINST THE 133 MHZ GRADE
+# The grade must match release 1.4 at every port in every cycle, so nothing is left out. The RTL run takes
+# the grade's sources and the netlist run its final netlist.
+G133_LOCKSTEP ?= $(G133)/lockstep
+G133_LOCKSTEP_NETLIST = $(G133_FINAL)/6_final.v
+G133_LOCKSTEP_OPTIONS := -DLOCKSTEP_REFERENCE_1_4
+G133_LOCKSTEP_FAULT := hold_restart
+
+.PHONY: g133-lockstep g133-lockstep-netlist g133-lockstep-fault
+
+g133-lockstep: $(P14_SRC)/.patched $(G133_SRC)/.patched
+	$(call lockstep_build,$(G133_LOCKSTEP)/rtl,$(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) $(G133_RTL_FILES), \
+		$(G133_LOCKSTEP_OPTIONS),$(P14_RTL_FILES),r14_)
+	$(call lockstep_simulate,$(G133_LOCKSTEP)/rtl)
+	$(call lockstep_passed,$(G133_LOCKSTEP)/rtl)
+
+g133-lockstep-netlist: $(P14_SRC)/.patched $(G133_GDS)
+	$(call lockstep_netlist_models,$(G133_LOCKSTEP_NETLIST),$(G133_LOCKSTEP)/netlist)
+	$(call lockstep_build,$(G133_LOCKSTEP)/netlist,$(call LOCKSTEP_NETLIST_SOURCES,$(G133_LOCKSTEP)/netlist),-DLOCKSTEP_NETLIST \
+		$(G133_LOCKSTEP_OPTIONS),$(P14_RTL_FILES),r14_)
+	$(call lockstep_simulate,$(G133_LOCKSTEP)/netlist)
+	$(call lockstep_passed,$(G133_LOCKSTEP)/netlist)
+
+# A copy of the grade's RTL in which an accumulator restarts from 1 after a scan, one bit off, must fail
+# with a memory or port mismatch and no error of the bench itself.
+g133-lockstep-fault: $(P14_SRC)/.patched $(G133_SRC)/.patched grade/faults/$(G133_LOCKSTEP_FAULT).patch
+	rm -rf $(G133_LOCKSTEP)/fault && mkdir -p $(G133_LOCKSTEP)/fault/src/rtl
+	cp $(G133_RTL_FILES) $(G133_LOCKSTEP)/fault/src/rtl/
+	patch -d $(G133_LOCKSTEP)/fault/src -p1 --no-backup-if-mismatch -s < grade/faults/$(G133_LOCKSTEP_FAULT).patch
+	$(call lockstep_build,$(G133_LOCKSTEP)/fault/check,$(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) \
+		$(addprefix $(G133_LOCKSTEP)/fault/src/rtl/,$(notdir $(G133_RTL_FILES))),$(G133_LOCKSTEP_OPTIONS),$(P14_RTL_FILES),r14_)
+	$(call lockstep_simulate,$(G133_LOCKSTEP)/fault/check)
+	@log=$(G133_LOCKSTEP)/fault/check/sim.log; \
+	counts=$$(sed -n 's/^LOCKSTEP mismatches: ports \([0-9]*\), memory \([0-9]*\), enables \([0-9]*\), bench \([0-9]*\)$$/\1 \2 \3 \4/p' $$log); \
+	set -- $$counts; \
+	if [ $$# -ne 4 ]; then echo "$@: the check did not finish"; exit 1; fi; \
+	if grep -q '^LOCKSTEP PASS' $$log || grep -qx 'exit 0' $$log; then echo "$@: the check passed"; exit 1; fi; \
+	if [ $$4 -ne 0 ]; then echo "$@: the bench itself failed"; exit 1; fi; \
+	if [ $$1 -eq 0 ] && [ $$2 -eq 0 ]; then echo "$@: no port or memory mismatch"; exit 1; fi; \
+	echo "$@: $(G133_LOCKSTEP_FAULT) caught: ports $$1, memory $$2, enables $$3"
