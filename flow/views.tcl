@@ -85,6 +85,23 @@ proc rescale {lines tables factor offset} {
   return $out
 }
 
+# The delay tables' values of one timing group. The transition tables are left out, since the writer
+# may give an arc's early and late transitions tables of different sizes.
+proc delays {lines} {
+  set table 0
+  set values 0
+  set found {}
+  foreach line $lines {
+    if {[regexp {^\s*(\w+)\(} $line -> kind] && $kind ne "values"} { set table [expr {$kind in {cell_rise cell_fall}}] }
+    if {$table && [string match *values(* $line]} { set values 1 }
+    if {$values} {
+      lappend found {*}[regexp -all -inline {[-0-9.]+} [lindex [split $line \"] 1]]
+      if {[string match {*);} $line]} { set values 0 }
+    }
+  }
+  return $found
+}
+
 set stream [open $::env(VIEW_LIB)]
 set lines [split [read -nonewline $stream] \n]
 close $stream
@@ -120,8 +137,7 @@ foreach line $lines {
   switch $type {
     rising_edge - falling_edge {
       # The writer puts the early times in the groups with an sdf_cond, and each arc has both.
-      dict lappend pairs [list $pin $related $type] [expr {$early ? "early" : "late"}] \
-          [regexp -all -inline {[-0-9.]+} [join [regexp -all -inline {values\([^;]*\);} $text]]]
+      dict lappend pairs [list $pin $related $type] [expr {$early ? "early" : "late"}] [delays $group]
       if {$early} {
         set group [rescale $group {cell_rise cell_fall} [dict get $derate early] [expr {-$margin}]]
       } else {
@@ -136,6 +152,9 @@ foreach line $lines {
 }
 dict for {arc sides} $pairs {
   if {[lsort [dict keys $sides]] ne {early late}} { error "views: $arc lacks an early or a late arc" }
+  if {[llength [dict get $sides early]] != [llength [dict get $sides late]]} {
+    error "views: $arc has delay tables of different sizes early and late"
+  }
   foreach early [dict get $sides early] late [dict get $sides late] {
     if {$early > $late} { error "views: $arc has an early time over its late one" }
   }

@@ -8,7 +8,9 @@
 #   CLOCK_REPORT    report file (optional)
 #   PLATFORM_DIR    the kit's flow platform
 #   SRAM_LIB_DIR    folder of the SRAM views (default the platform's lib folder)
-# It exits with 1 when an input is missing or a clock reaches no register.
+#   CLOCK_ADVANCE_MIN  least SRAM clock advance in ns (optional)
+# It exits with 1 when an input is missing, a clock reaches no register, the SRAM clock advance can't be
+# measured or it is below CLOCK_ADVANCE_MIN.
 
 proc fail {message} {
   puts "clock_report: FAIL, $message"
@@ -38,6 +40,11 @@ set spef ""
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} { set spef $::env(CLOCK_SPEF) }
 foreach file [concat $def_file $sdc_file $libs $lefs [expr {$spef eq "" ? {} : [list $spef]}]] {
   if {![file isfile $file] || [file size $file] == 0} { fail "$file is missing or empty" }
+}
+set advance_min ""
+if {[info exists ::env(CLOCK_ADVANCE_MIN)] && $::env(CLOCK_ADVANCE_MIN) ne ""} {
+  set advance_min $::env(CLOCK_ADVANCE_MIN)
+  if {![string is double -strict $advance_min]} { fail "CLOCK_ADVANCE_MIN is '$advance_min', not a time in ns" }
 }
 
 # DESIGN
@@ -77,13 +84,16 @@ set port_cells [lsort -unique $port_cells]
 
 # ARRIVALS
 # The rising edge's latency at every register and SRAM clock pin, by clock.
+set read_pattern {^g_slice\[\d+\]\.u_slice\.read_field\[}
 set report ""
 set failed 0
+set advances {}
 foreach clock [get_clocks *] {
   set name [get_full_name $clock]
   set registers {}
   set srams {}
   set ports {}
+  set readers {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} continue
@@ -92,6 +102,7 @@ foreach clock [get_clocks *] {
       lappend srams $arrival
     } else {
       lappend registers $arrival
+      if {[regexp $read_pattern [get_full_name $cell]]} { lappend readers $arrival }
       if {[lsearch -sorted $port_cells [get_full_name $cell]] >= 0} {
         lappend ports $arrival
       }
@@ -118,6 +129,16 @@ foreach clock [get_clocks *] {
       $name $corner [llength $srams] [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams] \
       [expr {$mean - [tcl::mathop::+ {*}$srams] / [llength $srams]}]]
   }
+
+  # SRAM CLOCK ADVANCE
+  # The read path gains only what the latest SRAM clock pin leads its own read registers by.
+  if {[llength $srams] && [llength $readers]} {
+    set latest [tcl::mathfunc::max {*}$srams]
+    set readers_mean [expr {[tcl::mathop::+ {*}$readers] / [llength $readers]}]
+    lappend advances [expr {$readers_mean - $latest}]
+    append report [format "%s %s: SRAM clock advance %.3f ns, latest SRAM clock pin %.3f ns, mean of %d read registers %.3f ns\n" \
+      $name $corner [lindex $advances end] $latest [llength $readers] $readers_mean]
+  }
 }
 
 puts -nonewline $report
@@ -127,4 +148,9 @@ if {[info exists ::env(CLOCK_REPORT)] && $::env(CLOCK_REPORT) ne ""} {
   close $channel
 }
 if {$failed} { fail "a clock reaches no register" }
+if {![llength $advances]} { fail "no clock reaches both the SRAMs and their read registers" }
+set advance [tcl::mathfunc::min {*}$advances]
+if {$advance_min ne "" && $advance < $advance_min} {
+  fail [format "SRAM clock advance %.3f ns at %s is below CLOCK_ADVANCE_MIN %.3f ns" $advance $corner $advance_min]
+}
 puts "clock_report: PASS"

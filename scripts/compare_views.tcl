@@ -37,7 +37,9 @@ read_liberty $::env(COMPARE_VIEW_LIB)
 read_verilog $::env(COMPARE_WRAPPER)
 link_design wrapper
 
-create_clock -name clk -period 8.333 [get_ports clk]
+# A grade of the engine gives its own clk period.
+set clk_period [expr {[info exists ::env(COMPARE_PERIOD)] ? $::env(COMPARE_PERIOD) : 8.333}]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
