@@ -254,6 +254,8 @@ include $(ROOT)/eco/eco_1_3.mk
 include $(ROOT)/eco/eco_1_4.mk
 include $(ROOT)/grade/grade_133.mk
 include $(ROOT)/grade/flow_133.mk
+include $(ROOT)/verif/proofs/proofs.mk
+include $(ROOT)/tools/bench_133.mk
 include $(ROOT)/checks.mk
 include $(ROOT)/tools/lockstep.mk
 include $(ROOT)/tools/spares.mk

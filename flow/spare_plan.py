@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--plan", required=True, help="the floorplan's plan.json (core, corridors, keep-out)")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="um of the reach kept for the shift of a cluster's mean when it is placed")
     args = parser.parse_args()
 
     inputs, widths = read_lef_inputs(args.cell_lef)
@@ -116,10 +118,6 @@ def main():
     for key in sorted(bins):
         members = bins[key]
         centre = [sum(point[0] for point in members) / len(members), sum(point[1] for point in members) / len(members)]
-        fence = None
-        for region_name, box in regions.items():
-            if box[0] <= centre[0] * units <= box[2] and box[1] <= centre[1] * units <= box[3]:
-                fence = region_name
         name = f"c{key[0]:02d}_{key[1]:02d}"
         copies = copies_for(len(members))
         spares = []
@@ -138,8 +136,32 @@ def main():
                 ties.append({"name": tie, "master": TIES[level], "role": f"tie{level}",
                              "net": f"{PREFIX}{name}_{level}_{index}", "loads": loads})
         clusters.append({"name": name, "bin": list(key), "cells_in_bin": len(members), "copies": copies,
-                         "centre_um": [round(value, 3) for value in centre], "fence": fence,
+                         "centre_um": [round(value, 3) for value in centre], "fence": None,
                          "spares": spares, "ties": ties})
+
+    # PLACEMENT ALLOWANCE
+    # Placed in the free sites around its centre, a cluster's mean moves by a few um. With a margin, a
+    # cell farther than the reach less the margin from every centre pulls its own bin's centre toward
+    # it until it lies at that distance.
+    limit = REACH_UM - args.margin
+    if args.margin > 0:
+        by_bin = {tuple(cluster["bin"]): cluster for cluster in clusters}
+        for key in sorted(bins):
+            for x, y in bins[key]:
+                if min(math.hypot(x - c["centre_um"][0], y - c["centre_um"][1]) for c in clusters) <= limit:
+                    continue
+                own = by_bin[key]
+                cx, cy = own["centre_um"]
+                scale = (limit - 0.01) / math.hypot(x - cx, y - cy)
+                own["centre_um"] = [round(x + (cx - x) * scale, 3), round(y + (cy - y) * scale, 3)]
+                print(f"spare_plan: {own['name']} moves {math.hypot(own['centre_um'][0] - cx, own['centre_um'][1] - cy):.1f} um"
+                      f" toward the cell at {x:.1f} {y:.1f}")
+
+    # FENCES
+    for cluster in clusters:
+        for region_name, box in regions.items():
+            if box[0] <= cluster["centre_um"][0] * units <= box[2] and box[1] <= cluster["centre_um"][1] * units <= box[3]:
+                cluster["fence"] = region_name
 
     # COVERAGE
     farthest = 0.0
@@ -147,8 +169,8 @@ def main():
         for x, y in members:
             nearest = min(math.hypot(x - cluster["centre_um"][0], y - cluster["centre_um"][1]) for cluster in clusters)
             farthest = max(farthest, nearest)
-    if farthest > REACH_UM:
-        sys.exit(f"spare_plan: a cell lies {farthest:.1f} um from the nearest cluster, over {REACH_UM} um")
+    if farthest > limit:
+        sys.exit(f"spare_plan: a cell lies {farthest:.1f} um from the nearest cluster, over {limit} um")
 
     spare_count = sum(len(cluster["spares"]) for cluster in clusters)
     tie_count = sum(len(cluster["ties"]) for cluster in clusters)
@@ -161,6 +183,8 @@ def main():
                "spares": spare_count, "ties": tie_count, "cells_added": spare_count + tie_count,
                "tie_nets": tie_count, "by_master": dict(sorted(by_master.items())),
                "copies": {str(copies): sum(1 for cluster in clusters if cluster["copies"] == copies) for _, copies in COPY_CELLS}}
+    if args.margin > 0:
+        summary["margin_um"] = args.margin
     Path(args.json).write_text(json.dumps({"summary": summary, "clusters": clusters}, indent=1) + "\n")
 
     # STAGE INPUT
