@@ -6,3 +6,12 @@ export BSE_FLOW_SDC = $(PROJECT_DIR)/constraints/grade_133/flow.sdc
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_plan_133.tcl
+
+# PINS
+# The pins stand where release 1.4's released abstract has them, so the grade drops into its place.
+# They move there once the pin placer has run, ahead of the placement that sees them.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pins_frozen.tcl
+export BSE_FROZEN_PINS = $(PROJECT_DIR)/views/altair_bse.lef
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup_133.tcl

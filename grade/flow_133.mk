@@ -2,16 +2,20 @@
 # The grade runs the flow of this Makefile in a folder of its own, with its sources, constraints and
 # flow settings in place of release 1.0's. The trial runs release 1.4's sources the same way.
 G133_FLOW_SETTINGS = SDC_DIR=constraints/grade_133 SYNTH_SDC=constraints/grade_133/flow.sdc \
-	FLOW_CONFIG=flow/config_133.mk FLOW_CONFIG_FILES="flow/config.mk flow/config_133.mk flow/cts_plan_133.tcl" \
+	FLOW_CONFIG=flow/config_133.mk FLOW_CONFIG_FILES="flow/config.mk flow/config_133.mk flow/cts_plan_133.tcl flow/pins_frozen.tcl flow/grt_setup_133.tcl views/altair_bse.lef" \
 	NUM_CORES=$(NUM_CORES)
 G133_FLOW = $(MAKE) --no-print-directory $(G133_FLOW_SETTINGS) BUILD=$(G133)/flow RTL_FILES="$(G133_RTL_FILES)"
 G133_RESULTS := $(G133)/flow/results/ihp-sg13g2/altair_bse/base
 
 G133_STAGES := synth floorplan place cts route gds check-floorplan picture-routed
-.PHONY: $(addprefix g133-,$(G133_STAGES)) t133-place t133-cts t133-picture
+.PHONY: $(addprefix g133-,$(G133_STAGES)) g133-placed-equivalence t133-place t133-cts t133-picture
 
 $(addprefix g133-,$(G133_STAGES)): g133-%: $(G133_SRC)/.patched
 	$(G133_FLOW) $*
+
+# The placed netlist against the grade's sources, as CI runs it.
+g133-placed-equivalence: $(G133_SRC)/.patched
+	$(G133_FLOW) equivalence
 
 # The sub-make redoes only the stages whose inputs changed, and leaves the GDS alone otherwise. Inside
 # the sub-make the Makefile's own rule builds it.
@@ -193,7 +197,7 @@ g133-check-spares-faults: $(G133_GDS)
 g133-own-checks: $(G133_GDS)
 	scripts/ci_steps.sh g133-check-layout g133-check-overflow g133-clock-report g133-compare-views g133-ir g133-xcheck \
 		g133-long-runs g133-scan-shift g133-equivalence g133-lockstep g133-lockstep-netlist g133-lockstep-fault \
-		g133-check-spares g133-check-spares-faults
+		g133-check-spares g133-check-spares-faults bench-133 bench-133-fault proof-result-active proof-result-active-fault
 
 # PICTURE
 doc/layout_133.png: $(G133_GDS) flow/picture.tcl
