@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/altair_bse.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci model-check function early signoff signoff-run own-checks check-overflow doc-picture drc-full drc-latchup
+.PHONY: ci design-1-0 design-1-1 design-1-2 design-1-4 model-check function early signoff signoff-run own-checks check-overflow doc-picture drc-full drc-latchup
 
 # Closed-form cases that the reference model must reproduce.
 model-check:
@@ -15,9 +15,25 @@ function:
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(SIGNOFF_OUT)/early
 
+# The released sources no longer change, so CI checks their lock and design files and leaves their
+# benches and mutants to make signoff. The grade gets its bench, coverage and mutants, its lockstep
+# against release 1.4 and its flow through placement; release 1.0's flow runs as well.
+design-1-0:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/design-1-0
+
+design-1-1: $(ECO_SRC)/.patched
+	signoff run $(ECO_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/design-1-1
+
+design-1-2: $(P12_SRC)/.patched
+	signoff run $(P12_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/design-1-2
+
+design-1-4: $(P14_SRC)/.patched
+	signoff run $(P14_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/design-1-4
+
 ci:
-	scripts/ci_steps.sh model-check function eco-function p12-function p13-design p14-function lockstep long-runs synth \
-		floorplan place check-floorplan equivalence early
+	scripts/ci_steps.sh model-check design-1-0 design-1-1 design-1-2 p13-design design-1-4 g133-function g133-lockstep \
+		proof-result-active g133-long-runs synth floorplan place check-floorplan equivalence early g133-place \
+		g133-check-floorplan g133-placed-equivalence g133-early
 
 # FULL SIGN-OFF
 # Rebuilds release 1.0 to GDS from the frozen sources and signs it off, then builds the ECO of
@@ -62,7 +78,7 @@ check-overflow: $(ROUTE_ODB)
 
 signoff:
 	scripts/ci_steps.sh signoff-run eco-signoff-run eco-own-checks p12-signoff-run p12-own-checks p13-signoff-run \
-		p13-own-checks p14-signoff-run p14-own-checks
+		p13-own-checks p14-signoff-run p14-own-checks g133-signoff-run g133-own-checks
 
 # README PICTURE
 doc/layout.png: $(ROUTE_ODB) flow/picture.tcl
