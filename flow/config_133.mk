@@ -4,8 +4,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export SDC_FILE = $(PROJECT_DIR)/constraints/grade_133/flow.sdc
 export BSE_FLOW_SDC = $(PROJECT_DIR)/constraints/grade_133/flow.sdc
 
-# CLOCK TREE
+# FLOORPLAN
+# Each SRAM's tied pins share two tie cells of each value, one for each half of the pin edge.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan_133.tcl
+
+# PLACEMENT AND CLOCK TREE
+# Repairs estimate the slow and fast corners with sign-off's RC factors (flow/rc_corners_133.tcl).
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair_133.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_plan_133.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair_133.tcl
 
 # PINS
 # The pins stand where release 1.4's released abstract has them, so the grade drops into its place.

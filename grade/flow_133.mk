@@ -2,7 +2,7 @@
 # The grade runs the flow of this Makefile in a folder of its own, with its sources, constraints and
 # flow settings in place of release 1.0's. The trial runs release 1.4's sources the same way.
 G133_FLOW_SETTINGS = SDC_DIR=constraints/grade_133 SYNTH_SDC=constraints/grade_133/flow.sdc \
-	FLOW_CONFIG=flow/config_133.mk FLOW_CONFIG_FILES="flow/config.mk flow/config_133.mk flow/cts_plan_133.tcl flow/pins_frozen.tcl flow/grt_setup_133.tcl views/altair_bse.lef" \
+	FLOW_CONFIG=flow/config_133.mk FLOW_CONFIG_FILES="flow/config.mk flow/config_133.mk flow/cts_plan_133.tcl flow/pins_frozen.tcl flow/grt_setup_133.tcl flow/rc_corners_133.tcl flow/cts_repair_133.tcl flow/place_repair_133.tcl flow/post_floorplan_133.tcl flow/ties_split_133.tcl views/altair_bse.lef" \
 	NUM_CORES=$(NUM_CORES)
 G133_FLOW = $(MAKE) --no-print-directory $(G133_FLOW_SETTINGS) BUILD=$(G133)/flow RTL_FILES="$(G133_RTL_FILES)"
 G133_RESULTS := $(G133)/flow/results/ihp-sg13g2/altair_bse/base

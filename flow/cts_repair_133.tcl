@@ -1,0 +1,2 @@
+source [file join [file dirname [file normalize [info script]]] rc_corners_133.tcl]
+source [file join [file dirname [file normalize [info script]]] cts_repair.tcl]
