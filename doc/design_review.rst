@@ -442,3 +442,63 @@ every cycle in which no dump waits, so it is written from the first edge after `
 clear while a stream is held gives 1; with ``D = 1``, ``N = 1`` and a ready host the bit stays 0;
 the power change is microwatts. The fix needed no spare ``buf_8``: both flops joined clock leaves
 with a free load.
+
+133 MHz grade
+-------------
+
+The plan for the 133 MHz grade (release 1.4's function at 7.5 ns on the same outline and pins, see
+the plan's 133 MHz grade) was read against the requirements, the timing budget and four-slot
+schedule, release 1.4's RTL and sign-off figures, and the kit's SRAM and cell Liberty at the slow
+and fast corners, before any RTL change. Each path class was worked at 7.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Moving the accumulator add one stage earlier puts it in front of a scan flop with about
+       0.33 ns of setup instead of ``A_DIN``'s negative setup of about -0.7 ns, and onto the long
+       leg from ``bse_energy``: slice 0's far lane stays about 0.6 ns short with a 0.75 ns advance.
+     - high
+     - The add stays between E6 and E7 straight into ``A_DIN``. A shortened carry chain was held
+       ready for the case that the trial showed the class failing. It did not (+1.275 ns placed,
+       +1.139 ns after the tree), so the RTL is release 1.4's.
+     - Trial r30 (``sram_din``); grade sign-off ``slack`` (r32); bench ``saturation`` and
+       ``workload`` and ``make g133-lockstep`` against release 1.4
+   * - G2
+     - An SRAM clock advance of 0.75 ns only breaks even on the SRAM read, and a single figure
+       held at every corner fails at typical and fast, since the advance scales with the corner.
+     - medium
+     - The tree is asked for 0.9 ns, and the own clock report fails below 0.85 ns at the slow
+       corner, measured from the latest SRAM clock pin to the read registers' mean arrival.
+       Typical and fast are reported. Release 1.4's read had +1.097 ns at 8.333 ns, so the read
+       was not the class at risk; the advance still costs the SRAM inputs one for one.
+     - ``make g133-clock-report``: 0.952, 0.592 and 0.390 ns at slow, typical and fast (r31);
+       grade sign-off ``slack`` (r32)
+   * - G3
+     - A clamp on the 32-bit noise sum costs most of the gain it is for and can never fire, since
+       the largest sum is 0xFFFFFF00.
+     - medium
+     - No clamp. The carry-select sum was held ready and not applied, since the trial showed the
+       noise sum at +0.939 ns placed and +0.799 ns after the tree.
+     - Trial r30 (``dump_sum``); ``make g133-long-runs`` (every accumulator saturated); grade
+       sign-off ``slack`` and ``make g133-lockstep``
+   * - G4
+     - At 7.5 ns the ``corr_`` inputs have 3.5 ns inside, so ``corr_valid`` keeps about +0.93 ns,
+       and counting events from a registered copy of ``corr_valid`` loses an event when an extra
+       word is dropped just before a ``corr_som``.
+     - medium-low
+     - ``bse_input`` stays as it is.
+     - Trial r30 (``input_ports``, +1.237 ns placed); ``make g133-lockstep`` with the bench's
+       extra and missing cell cases; grade sign-off ``slack`` (r32)
+
+Checked and found sound in the review and kept as stated: the ``res_`` outputs and ``res_ready``;
+the ``rst_n`` recovery; the ring crossing against its 7.5 ns bound; hold at the fast corner with
+the larger advance; the accumulator write at E7 and every port cycle for cycle; power about 53 mW
+before the new cells; IR drop; the outline and pins, with core height free above the columns for
+taller channels.

@@ -5,6 +5,38 @@ Altair-BSE is delivered as one flat hard macro, ``altair_bse``, in IHP SG13G2. T
 what the chip must provide and what it receives. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the plan with its derivations is ``doc/plan.rst``.
 
+Release 2.0: the 133 MHz grade
+------------------------------
+
+Release 2.0 adds a faster grade of the same engine, ``altair_bse`` closed at 133.3 MHz (7.5 ns) as a
+layout of its own. It drops into release 1.4's place in the chip's floorplan. Releases 1.0 to 1.4
+stay as they are, and the 120 MHz block remains release 1.4.
+
+What stays the same:
+
+- The abstract: the same outline (2146.08 x 1651.86 um), keep-out, pin names, layers, places and
+  order as release 1.4 (sign-off's frozen check against release 1.4's final layout), and the same
+  TopMetal1 supply straps and feed points.
+- The function: release 1.4's, at every port in every cycle. The grade is built from release 1.4's
+  sources, and the lockstep check runs release 1.4's RTL beside the grade's RTL and final netlist
+  with nothing left out. ``doc/interface.rst`` applies unchanged.
+- The port budgets in ns (``corr_`` 3.75 ns, ``res_`` and the others 3.3 ns, ``ring_`` 20 ns), the
+  shift mode at 20 MHz, and the scan architecture: nine chains, chains 0 to 7 on ``clk`` within
+  one flop of each other and chain 8 on ``ring_clk``. The chains' contents differ, so the test
+  patterns are generated from the grade's own netlist.
+
+What changes:
+
+- The timing models (``views_133/altair_bse_*.lib``) and their clock: ``clk`` at 7.5 ns. The
+  chip's constraints for the grade take ``clk`` at 7.5 ns and bound the ring crossing and the
+  release of ``rst_n`` at 7.5 ns.
+- The SRAMs are clocked about 0.95 ns ahead of the registers at the slow corner (0.59 ns typical,
+  0.39 ns fast) in place of about 0.39 ns. This is inside the block and shows at the pins only
+  through the models' clock-tree arcs.
+- Workload power, from sign-off's power check at the typical corner, and the spare list
+  (``views_133/altair_bse_spares.txt``), which holds the grade's own 2030 spare and tie cells at
+  their places.
+
 Release 1.4
 -----------
 

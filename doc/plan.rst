@@ -560,3 +560,100 @@ at most 72 nets rerouted (the 40 whose pins change and 32 pushed aside, release 
 per 24.9 mm of new wire applied to the plan's 2.07 mm, scan legs included); and at most 48.38 mW
 of workload power (release 1.3's 47.888 mW, 9.2 uW for the clocks of the two flops from the kit's
 typical Liberty, and 1%).
+
+133 MHz grade
+-------------
+
+The 133 MHz grade is release 1.4's engine closed at 7.5 ns as a layout of its own: the same
+function at every port in every cycle, the same outline, keep-out, pins, layers and power grid,
+and every other target unchanged. Its sources are release 1.4's patched sources, and its flow is
+the Makefile's own, run in ``build/grade_133`` with the constraints in ``constraints/grade_133``
+(``clk`` at 7.5 ns, the reset and ring bounds at 7.5 ns, port budgets unchanged in ns) and the
+settings in ``flow/config_133.mk``. At 7.5 ns the inside budget of the ``corr_`` inputs is
+3.5 ns and that of the other ``clk`` ports 3.95 ns.
+
+Path classes
+~~~~~~~~~~~~
+
+We first read release 1.4's routed layout at the slow corner with its sign-off parasitics
+(``scripts/path_classes.tcl``) and took 0.833 ns off every class that follows the period. Three
+classes would fail at 7.5 ns on that layout. The same classes were then read on a trial of release
+1.4's sources synthesized and placed at 7.5 ns with the SRAM clock advance below, scan flops,
+clock gates, OCV and uncertainty in (``make t133-place``, run r30).
+
+==================== ========== ======== =========== =====================================================
+Class                1.4 at     Needed   Trial at    Worst path of the trial
+                     8.333 ns   at 7.5   7.5 ns
+==================== ========== ======== =========== =====================================================
+SRAM read            +1.097     0        +0.838      ``A_DOUT[21]`` to ``read_field[21]``, slice 0
+SRAM write data      +0.696     0.137    +1.275      ``slice_energy[0]`` to ``A_DIN[61]``, slice 2
+SRAM address         +4.564     0        +3.459      ``sram_address[4]`` to ``A_ADDR[4]``
+SRAM enables         +1.838     0        +1.147      ``stage[7]`` to ``A_MEN``
+Noise sum            +0.474     0.359    +0.939      ``read_field[24]`` to ``sum[62]``, slice 0
+Input ports          +1.626     0        +1.237      ``corr_valid`` to ``count_extra[5]``
+Output ports         +2.800     0        +1.453      ``read_field[108]`` to ``scan_out[3]``
+Peak loop            +1.239     0        +1.229      ``read_field[49]`` to ``peak[50]``
+Squares              +2.122     0        +1.883      ``quadrature_square[3]`` to ``energy[14]``
+Closing select       +0.699     0.134    +1.024      ``corr_q[1]`` to ``closing_partial[21]``
+Ring crossing        +7.314     0        +5.733      ``shadow[5]`` to ``taken_grid_last[5]``
+``rst_n`` bound      +2.845     0        +3.326      ``rst_n`` to the synchronizer
+Reset recovery       +5.521     0        +4.554      synchronizer to ``read_field[65]``
+Other                +0.850     0        +1.075      ``result_lane[2]`` to ``winner_slice[1]``
+==================== ========== ======== =========== =====================================================
+
+The trial's figures come from placement with ideal clocks and the advance as ideal latency, so
+they carry no clock skew and no routing. The tree took 0.06 ns off the worst class in the trial
+(run r30), and release 1.0 lost 0.36 ns between placement and the tree, most of it to the tree's
+insertion and skew. We therefore judged the trial against a margin of about 5% of the period
+(0.375 ns). Every class clears it, the closest being the SRAM read at +0.838 ns, so the grade
+carries no RTL change. The noise sum, the write data and the closing select fail only on release
+1.4's own layout, whose synthesis aimed at 8.333 ns. Synthesized at 7.5 ns they come out faster
+(20,717 cells against 19,884, 4.2% more). ``bse_input`` stays as it is, and so do the peak loop,
+the squares and the closing select.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The macros' clock pins are planned 0.9 ns ahead of the registers (``flow/cts_plan_133.tcl``),
+which the tree builds as skew. The target is at least 0.85 ns at the slow corner, counted from the
+latest SRAM clock pin to the mean arrival at the 480 read registers, and the own clock report
+(``make g133-clock-report``) fails below it. The advance shrinks with the corner, since it is
+built of buffer delay. Before the tree the constraints (``constraints/grade_133/flow.sdc``) give
+the SRAM clock pins the same advance as ideal latency, so that synthesis and placement repair see
+the read paths' gain and the SRAM inputs' loss.
+
+Release 1.4's read has +1.097 ns at 8.333 ns, so at 7.5 ns it would keep +0.264 ns with release
+1.4's 0.375 ns advance. The larger advance therefore buys margin rather than closing a failing
+path, and the SRAM inputs pay for it one for one. The write data keeps +1.275 ns in the trial,
+and hold into the SRAM inputs gets easier.
+
+Floorplan and layout
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is the 120 MHz one, with the channel heights derived again from the slices that
+synthesis gives at 7.5 ns (69,130 to 69,310 um2 against 67,430 to 67,657 um2): 279.72 um for the
+channels of slices 0 and 2 and 243.36 um for those of slices 1 and 3, 7.2 um more than release
+1.4's, taken from the core's free height above the columns. Scan chains, the tree's settings and
+the hold margin are as at 120 MHz. The grade's layout differs from release 1.0's flow in four
+settings, each from a failure of an earlier layout (run r31):
+
+- Every signal pin is moved to the place that release 1.4's released abstract gives it, after the
+  pin placer and before the placement that sees the pins (``flow/pins_frozen.tcl``).
+- The repairs after placement, after the tree and after global routing estimate the slow corner
+  with 1.12 times the kit's wire capacitance and the fast corner with 0.88 times, as sign-off
+  extracts them (``flow/rc_corners_133.tcl``). The nominal estimate read one path 0.41 ns better.
+- Each SRAM's tied pins share two tie cells of each value, one for each half of the pin edge
+  (``flow/ties_split_133.tcl``), since one tie cell for 150 pins gave 0.48 ns of slew against the
+  SRAM's 0.38 ns at the fast corner.
+- Global routing gives Metal3 0.35 of its tracks in place of 0.40 (``flow/grt_setup_133.tcl``),
+  which cleared one track of overflow at the mouth of slice 3's channel.
+
+Release 1.3's spare plan (template, 140 um pitch, 100 um reach, ties and names) is applied to the
+routed layout as a stage of its own (``make g133-layout``), so that a metal-only fix stays possible
+on the grade. The plan keeps 5 um of the reach for the shift of a cluster's mean when it is placed,
+and moves a bin's centre toward any cell beyond the rest.
+
+The workload power is estimated at 55.2 mW: release 1.4's 47.90 mW at 7.5 ns is 53.23 mW, since
+all of it is dynamic, the 4.2% more cells add 0.60 mW of the 12.93 mW outside the macros, hold
+cells 0.30 mW, and the estimate carries 2% margin. It stands as the grade's goal in
+``signoff/altair_bse_133.toml``.

@@ -74,8 +74,9 @@ Check, corner                Startpoint                                Endpoint
 ============================ ========================================= =========================================
 
 - At the slow corner the dump lane's 32-bit add binds: a read register through the adder into
-  ``sum``. The SRAM read into its read register and the accumulator add into ``A_DIN`` follow
-  within 0.1 ns. At the faster corners the logic has room and the correlation input ``corr_valid``,
+  ``sum``. Read class by class on release 1.4's layout (run r30), the accumulator add into
+  ``A_DIN`` and the closing select follow about 0.22 ns behind it, and the SRAM read has about
+  1.1 ns. At the faster corners the logic has room and the correlation input ``corr_valid``,
   which has 3.75 ns of its cycle outside, binds.
 - Hold is tightest at the SRAMs' data and address pins. The SRAMs are clocked early (below), so
   the registers that feed them launch late against the SRAM's clock, and delay cells sit at those
@@ -199,3 +200,57 @@ The tightest window, (921.6, 676.8) to (950.4, 705.6) um, is filled to 87% of wh
 can use. It lies at the east mouth of the hub's corridor, where the wires between the hub and the
 slices of column 2 and 3 turn into the gap between those slices' SRAMs. The SRAM pin edges, which
 face the channels, come next. The detailed router finished with no violation.
+
+133 MHz grade
+-------------
+
+The 133 MHz grade is a layout of its own, closed at 7.5 ns (``doc/plan.rst``, 133 MHz grade). Its
+figures come from the whole sign-off run r32 on the grade's final layout, spares included, with the
+same corners, extraction and 5% OCV as above.
+
+=================== ================== ================== ==================
+Check               slow, 1.08 V 125 C typ, 1.20 V 25 C   fast, 1.32 V -40 C
+=================== ================== ================== ==================
+``func`` setup      +0.199 ns          +1.883 ns          +2.444 ns
+``func`` hold       +0.246 ns          +0.134 ns          +0.069 ns
+``func`` recovery   +0.969 ns          +2.136 ns          +2.786 ns
+``func`` removal    +1.088 ns          +0.683 ns          +0.465 ns
+``shift`` setup     +6.472 ns          +6.868 ns          +7.099 ns
+``shift`` hold      +0.246 ns          +0.134 ns          +0.069 ns
+=================== ================== ================== ==================
+
+============================ ========================================= =========================================
+Check, corner                Startpoint                                Endpoint
+============================ ========================================= =========================================
+``func`` setup, slow         ``u_sequencer.corr_i[2]``                 ``g_slice[3].u_slice.closing_partial[9]``
+``func`` setup, typ and fast ``corr_valid`` (port)                     ``u_input.corr_ready``
+``func`` hold, slow          ``corr_valid`` (port)                     ``u_input.som_waiting``
+``func`` hold, typ and fast  ``scan_in[1]`` (port)                     ``g_slice[0].u_slice.sum[26]``, scan input
+``func`` recovery            ``rst_n`` (port, bounded at 7.5 ns)       ``u_reset_sync.stages[1]``
+``func`` removal             ``u_reset_sync.stages[1]``                ``g_slice[0].u_slice.peak[37]``
+``shift`` setup              ``u_ring.shadow[1]``                      ``u_config_sync.taken_grid_last[1]``
+============================ ========================================= =========================================
+
+The path classes at the slow corner (``scripts/path_classes.tcl`` with sign-off's parasitics), worst
+first. The closing select and the noise sum, which would have failed on release 1.4's layout at
+7.5 ns, and the SRAM read are the three nearest the limit:
+
+==================== =========== =====================================================================
+Class                Slack       Worst path
+==================== =========== =====================================================================
+Closing select       +0.199 ns   ``u_sequencer.corr_i[2]`` to ``closing_partial[9]``, slice 3
+Noise sum            +0.331 ns   ``read_field[96]`` to ``sum[159]``, slice 0
+SRAM read            +0.334 ns   ``A_DOUT[22]`` to ``read_field[94]``, slice 0
+SRAM enables         +0.442 ns   ``stage[7]`` to ``A_MEN``, slice 1
+Other                +0.644 ns   ``result_lane[1]`` to ``winner_cell[6]``
+Peak loop            +0.697 ns   ``read_field[48]`` to ``peak[51]``, slice 1
+SRAM write data      +0.835 ns   ``slice_energy[2]`` to ``A_DIN[48]``, slice 2
+Input ports          +0.890 ns   ``corr_valid`` to ``corr_ready``
+``rst_n`` bound      +0.969 ns   ``rst_n`` to the synchronizer
+Reset removal        +1.088 ns   synchronizer to ``peak[37]``, slice 0
+Squares              +1.972 ns   ``in_phase_square[1]`` to ``energy[15]``
+Output ports         +2.071 ns   ``peak_cell[4]`` to ``scan_out[2]``
+SRAM address         +2.909 ns   ``sram_address[5]`` to ``A_ADDR[5]``
+Reset recovery       +4.941 ns   synchronizer to ``hold[73]``, slice 0
+Ring crossing        +6.472 ns   ``shadow[1]`` to ``taken_grid_last[1]``
+==================== =========== =====================================================================

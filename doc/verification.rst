@@ -245,6 +245,54 @@ cases in ``make model-check`` (68 pass).
   flops in place of ``u_sequencer.scan_held`` and ``u_result.waited``, equals release 1.4's sources.
   ``make p14-xcheck`` and ``make p14-long-runs`` pass on them.
 
+133 MHz grade
+-------------
+
+The grade's RTL is release 1.4's, so its bench is release 1.4's locked bench with
+``grade/tb_133.patch``, which only adds checks and was written from the specification without
+reading the RTL. It adds two parts, since sign-off takes at most twelve runs:
+
+========================== ===================================================================
+Part (run)                 What it covers
+========================== ===================================================================
+``held_correlation``       A ``corr_som`` held through a zero-filled dump's scan, processed one
+(``backpressure``)         cycle before that dump's first word (``doc/interface.rst``, Held
+                           scans), after the first dump since ``rst_n``, a ready host, and
+                           winner words taken one and 40 cycles late; each followed by a dump
+                           whose bit 37 rests on that cycle, with the previous winner word taken
+                           in ``P + 8`` and ``P + 9``. Three cells, then two after ``rst_n``;
+                           14 held correlations, each checked
+``random_held``            After each random run: about half the winner words held until the
+(``random``)               next dump's last cell is processed, then taken 5 to 12 cycles later,
+                           or up to 300 one time in four. It fails unless it saw bit 37 set and
+                           a clear bit 37 after a late take
+========================== ===================================================================
+
+In every run the scoreboard now predicts the processing cycle of a held correlation, where it
+accepted either value of bit 37 before, and checks that the held dump's first word follows it by
+one cycle with ``corr_ready`` rising then, unless a new configuration waits for its ``corr_som``.
+
+- On release 1.4's RTL (``make bench-133``, at 7.5 ns, and sign-off's Verilator build at 8.333 ns)
+  all twelve runs pass. Bit 37 is set in 20 winner words of ``backpressure``, 1 of ``config`` and
+  29, 17 and 35 of the random runs (seeds 1, 2 and 19). ``held_correlation`` checks 14 dumps, 7
+  with the bit set. The twelve runs take 12.9 s in Verilator.
+- ``make bench-133-fault``: the planted fault ``eco/faults/waited_at_due.patch`` fails
+  ``backpressure`` (24 errors, 10 of them in ``held_correlation``) and each random run in its
+  ``random_held`` part alone. The rule off by one cycle (``+ 15`` for ``+ 14``, ``+ 5`` for
+  ``+ 6``) fails ``held_correlation`` with 9 and 16 errors, and the old tolerance put back fails it
+  with "the last cell of dump 1 has no single processing cycle".
+- ``make proof-result-active``: the mutant that holds ``u_result.active`` at 0 in ``result_busy``
+  is proved equivalent to release 1.4 at every output by k-induction (depth 8, about 2 s). Both
+  copies are cut at the slices, the energy stage and the ring, whose outputs the two copies share
+  and whose inputs are compared with every port and register. The invariant, proved in the same
+  run, is that the copies are equal and that release 1.4 is never ``active`` without
+  ``res_valid`` while a dump waits on an empty pipeline. ``make proof-result-active-fault`` plants
+  two faults that change a port (``res_valid`` reset to 1, ``corr_ready`` rising during a clear),
+  and each fails with a counterexample.
+- ``make g133-lockstep`` and ``make g133-lockstep-netlist``: release 1.4's RTL beside the grade's
+  RTL and final netlist, with nothing masked, 0 mismatches. ``make g133-lockstep-fault`` (an
+  accumulator restarting from 1 after a scan) fails with port and memory mismatches.
+
 Weaknesses
 ----------
 
@@ -279,8 +327,13 @@ Weaknesses
   on the final netlist; the other spares are not simulated. The spare check reads the layout's
   connections, not the cells' behaviour, and the adequacy analysis ignores drive strength, timing
   and the buffers a long new net would need.
-- Bit 37 is set only in ``backpressure`` and ``config``; the random runs (seeds 1, 2 and 19) hold
-  ``res_ready`` too briefly to make a scan wait, and the lockstep check sees one such word in 19.
-- The specification does not give, at the ports, the processing cycle of a ``corr_som`` held
-  through a zero-filled dump's scan. The bench accepts either value of bit 37 wherever that cycle
-  would decide it; no run reached such a case.
+- Release 1.4's bench sets bit 37 mostly in ``backpressure`` and ``config``. In sign-off's
+  Verilator build its random runs set it 2, 4 and 3 times (seeds 1, 2 and 19), not never as first
+  written here, and the lockstep check sees one such word in 19. The grade's bench adds
+  ``random_held``, which sets it 17 to 35 times in each random run.
+- In some ``random_held`` parts no ``corr_som`` is held through a scan (none in seed 1 at 8.333 ns),
+  so the directed ``held_correlation`` part carries that case.
+- The lockstep scenarios never reach the noise sum's 24-bit carry. It is reached only by
+  ``saturation`` and ``make long-runs``.
+- The proof of the ``u_result.active`` mutant is two-state, on RTL, and treats the slices, the
+  energy stage and the ring through their inputs alone.

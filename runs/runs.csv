@@ -25,3 +25,6 @@ r26,19e5b5d,drc-full,,,,,0,,,r26_full_drc_release_1_3.rst
 r27,5dc4fe6,eco-signoff,0.474,0.000,0.059,0,0,432947,19884,r27_fix_release_1_4.rst
 r28,048a66a,release,0.474,0.000,0.059,0,0,432947,19884,r28_release_1_4.rst
 r29,048a66a,drc-full,,,,,0,,,r29_full_drc_release_1_4.rst
+r30,a981714,trial-placement,0.838,0.000,0.151,,,320957,20717,r30_trial_133.rst
+r31,c8647a4,gds,0.199,0.000,0.069,0,0,444670,20709,r31_layout_133.rst
+r32,c8647a4,signoff,0.199,0.000,0.069,0,0,444670,20709,r32_signoff_133.rst

@@ -13,6 +13,20 @@ altair_bse,setup_slack_ns,0.498516
 altair_bse,synth_cells,19774
 altair_bse,timed_endpoints,18064
 altair_bse,wire_length_um,1.56442e+06
+altair_bse_133,bench_cycles_per_cell,4
+altair_bse_133,cell_area_um2,444670
+altair_bse_133,core_area_um2,3.46351e+06
+altair_bse_133,die_area_um2,3.54502e+06
+altair_bse_133,excepted_endpoints,82
+altair_bse_133,exceptions,11
+altair_bse_133,hold_slack_ns,0.068625
+altair_bse_133,max_delays_ns,7.5
+altair_bse_133,period_ns,7.5
+altair_bse_133,power_mw,53.1802
+altair_bse_133,setup_slack_ns,0.198982
+altair_bse_133,synth_cells,20709
+altair_bse_133,timed_endpoints,18072
+altair_bse_133,wire_length_um,1.67402e+06
 altair_bse_1_2,bench_cycles_per_cell,4
 altair_bse_1_2,cell_area_um2,408140
 altair_bse_1_2,core_area_um2,3.46351e+06

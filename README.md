@@ -8,6 +8,51 @@ hard macro in IHP SG13G2 at 120 MHz with eight 512x64 SRAMs.
 
 ![Routed block](doc/layout.png)
 
+## Release 2.0
+
+Release 2.0 adds a 133 MHz grade of the engine: release 1.4's function, cycle for cycle at every
+port, closed at 7.5 ns at the slow corner as a layout of its own, on release 1.4's outline,
+keep-out, pins, layers and power grid, with every other target unchanged. The chip can take it in
+place of release 1.4 without a change to its floorplan. Releases 1.0 to 1.4 still rebuild and sign
+off from the same tree, and the 120 MHz block remains release 1.4.
+
+![The 133 MHz grade](doc/layout_133.png)
+
+- A trial of release 1.4's sources synthesized and placed at 7.5 ns showed no failing path class
+  (run r30), so the grade's sources are release 1.4's with no RTL change, and its bench is release
+  1.4's locked bench with `grade/tb_133.patch`, which only adds checks (`doc/plan.rst`, 133 MHz
+  grade; `doc/design_review.rst`, findings G1 to G4).
+- The grade runs the Makefile's flow in `build/grade_133` with `constraints/grade_133` and
+  `flow/config_133.mk`: the SRAMs clocked 0.9 ns early by plan, the pins where release 1.4's
+  released abstract has them, repairs that estimate the slow and fast corners with sign-off's RC
+  factors, two tie cells per SRAM and value, and release 1.3's spare plan as a final stage
+  (`make g133-layout g133-views`; `runs/r31_layout_133.rst`).
+- `signoff/altair_bse_133.toml` signs it off with the grade's locked limits, a block file of its
+  own, `[frozen]` ports, pins, pin order and outline against release 1.4's final layout, and a
+  power goal of 55.2 mW written from an estimate before any power figure of the layout was read.
+
+| Target | Measured (run r32) |
+|---|---|
+| `clk` at 7.5 ns, slow corner, 5% OCV, 250 ps uncertainty | setup slack +0.199 ns (closing select of slice 3) |
+| Hold at every corner | +0.246 ns slow, +0.134 ns typical, +0.069 ns fast |
+| SRAM clock advance at least 0.85 ns at the slow corner | 0.984 ns slow, 0.631 ns typical, 0.428 ns fast (`make g133-clock-report`) |
+| Ring crossing and `rst_n` bound at 7.5 ns | +6.472 ns and +0.969 ns |
+| Outline, ports, pins and pin order of release 1.4 | frozen check passed |
+| Workload power (goal 55.2 mW) | 53.18 mW, typical corner |
+| IR drop at most 3% | 0.117% |
+| No global-route overflow | 0 in the flow's route and the spares' incremental route |
+| DRC and LVS | 0 markers with the main rules, LVS clean |
+| Spare cells as release 1.3's plan | 72 clusters, 2030 cells, every cell within 96.7 um of a placed cluster (`make g133-check-spares`) |
+| Function equal to release 1.4 at every port | lockstep of release 1.4's RTL against the grade's RTL and final netlist, nothing masked, 0 mismatches |
+
+On the working tree `signoff run signoff/altair_bse_133.toml` gave **SIGNOFF PASS** (31 checks,
+run r32). The own checks on the grade (`make g133-own-checks`) cover the floorplan and scan
+targets, overflow, the clock report with the advance, the views against the flat layout, IR, the
+four-state reset, the long runs, scan shift, equivalence, lockstep against release 1.4 and its
+planted fault, the spare check and its planted faults, the bench on release 1.4's RTL and its
+fault, and the proof of release 1.4's surviving mutant. `views_133/` holds the grade's abstract,
+timing models and spare list; `views/` stays release 1.4's.
+
 ## Release 1.4
 
 Release 1.4 is the first fix made from the spare cells. Bit 37 of each winner word, `waited`, is
@@ -180,11 +225,14 @@ What is not, or only in part:
 - Placing the spares moved the wires of 387 neighbour nets, 19 clock leaf nets among them, which
   cost 6 ps of setup and 5.4 ps of clock skew. A metal-only fix will do the same around its pins.
 - Release 1.4's mutant draw leaves one survivor in control logic (19 of 20), `u_result.active`
-  stuck at 0 in the result stream's busy signal. Releases 1.0 to 1.3 proved it equivalent; on 1.4
-  the proof did not finish, and reading the RTL shows no port can see it (`doc/verification.rst`).
-- Bit 37 is set only in the `backpressure` and `config` runs; the random runs never make a scan
-  wait. The specification gives no port-level cycle for a `corr_som` held through a zero-filled
-  dump's scan, where the bench accepts either value (no run reached it).
+  stuck at 0 in the result stream's busy signal, and the grade's draw leaves the same one. The
+  sign-off's own proof did not finish on release 1.4; `make proof-result-active` proves it
+  equivalent by k-induction (two-state, on the RTL, with the slices, the energy stage and the ring
+  compared at their inputs).
+- Release 1.4's bench sets bit 37 mostly in the `backpressure` and `config` runs (2 to 4 times in
+  each random run). The grade's bench adds held winner words to the random runs and a directed case
+  for a `corr_som` held through a zero-filled dump's scan, whose cycle `doc/interface.rst` now
+  states; release 1.4's own sign-off still runs its locked bench.
 - The full DRC deck on release 1.4's layout (`make drc-full`, run r29) ended in error on LU.c and
   LU.c1 after 3 hours 4 minutes, as on releases 1.0 and 1.3; every other main and extra rule found 0
   markers. LU.c and LU.c1 tile by tile found 0 markers in 63 tiles (run r29), the own stand-in, not a
@@ -274,32 +322,35 @@ core 2125.92 x 1629.18 um, with the keep-out in its northeast corner. `doc/plan.
 | `rtl/` | SystemVerilog, one module per file, top `altair_bse` |
 | `tb/`, `tests/cases/` | self-checking testbench, reset and scan benches, workload vectors |
 | `model/` | bit-exact reference model in Python |
-| `constraints/` | SDC for the `func` and `shift` modes and for the flow |
+| `constraints/` | SDC for the `func` and `shift` modes and for the flow; the grade's in `constraints/grade_133/` |
 | `flow/` | floorplan, power grid, scan, clock tree, routing and view scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks and the power estimate |
-| `verif/` | the lockstep bench of releases 1.2 and 1.3 against 1.1 and of 1.4 against 1.3, and the macro enable counter |
+| `verif/` | the lockstep bench of releases 1.2 and 1.3 against 1.1, of 1.4 against 1.3 and of the grade against 1.4, the macro enable counter, and the proof of release 1.4's surviving mutant (`verif/proofs/`) |
+| `grade/` | the 133 MHz grade: its bench patch, design file, planted lockstep fault and make includes |
 | `tools/` | synthesis script and the commands of the team's tools; see `tools/README.rst` |
 | `eco/` | the RTL and bench patches of releases 1.1, 1.2 and 1.4, their design files, release 1.4's fix cone and its cut, the planted faults and the make includes of the four ECOs |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 (`altair_bse_eco.toml`), 1.2 (`altair_bse_1_2.toml`), 1.3 (`altair_bse_1_3.toml`) and 1.4 (`altair_bse_1_4.toml`), the block settings they share, locked limits and the list of open items (`signoff/pending`) |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 (`altair_bse_eco.toml`), 1.2 (`altair_bse_1_2.toml`), 1.3 (`altair_bse_1_3.toml`), 1.4 (`altair_bse_1_4.toml`) and the grade (`altair_bse_133.toml`), the block settings of the 120 MHz releases and of the grade, the locked limits of each grade and the list of open items (`signoff/pending`) |
 | `doc/` | plan, interface specification, design review, verification, integration notes, timing and congestion note, pictures |
 | `views/` | release 1.4's abstract, timing models and list of free spares, generated by `make p14-views` |
+| `views_133/` | the grade's abstract, timing models and spare list, generated by `make g133-views` |
 | `runs/` | run table (`runs/runs.csv`) and records of the runs that decided something |
 
 ## Tools needed
 
 - the `signoff` command, which is the project's sign-off; only its SIGNOFF PASS signs the block off
 - OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`
-- OpenROAD, Verilator, KLayout and Python 3
+- OpenROAD, Verilator, KLayout, Python 3, and Yosys with SymbiYosys and Yices for the proof
 - the team's synthesis, place-and-route, simulation and equivalence tools, listed with their
   versions and steps in `tools/README.rst`
 
 ## Use
 
 ```
-make ci          # the test command: model checks; lock, design, bench, coverage and mutants of
-                 # releases 1.0, 1.1, 1.2 and 1.4, lock and design of 1.3; the lockstep check on
-                 # the RTL; long bench runs; flow to placement; floorplan and scan check;
-                 # equivalence; early sign-off
+make ci          # the test command: model checks; lock and design of releases 1.0 to 1.4; the
+                 # grade's bench, coverage and mutants, its lockstep against release 1.4 and long
+                 # runs; the proof of release 1.4's surviving mutant; release 1.0's and the grade's
+                 # flow to placement with the floorplan and scan check, equivalence and early
+                 # sign-off
 make gds views   # release 1.0 from the frozen sources to GDS and its views in build/flow/views
 make eco-layout eco-views  # the ECO on release 1.0's layout, and release 1.1's views in build/eco/views
 make p12-layout p12-views  # the power ECO on release 1.1's layout, and release 1.2's views
@@ -313,14 +364,21 @@ make p14-cone p14-plan p14-plan-timing p14-goals  # release 1.4's cone on the sp
                            # binding, clock and scan plan, the plan's timing and the goals
 make p14-layout p14-views  # the fix in metal on release 1.3's layout, and release 1.4's views
 make p14-release-views     # copies release 1.4's abstract, timing models and free spares into views/
-make signoff     # releases 1.0 to 1.4, each with its sign-off, then the own checks of the ECOs
+make t133-place  # the trial: release 1.4's sources synthesized and placed at 7.5 ns
+make g133-layout g133-views  # the 133 MHz grade to GDS with its spares, and its views
+make g133-release-views      # copies the grade's abstract, timing models and spare list into views_133/
+make proof-result-active     # release 1.4's surviving mutant proved equivalent by k-induction
+make bench-133 bench-133-fault  # the grade's bench on release 1.4's RTL, and its planted fault
+make signoff     # releases 1.0 to 1.4 and the grade, each with its sign-off, then the own checks of
+                 # the ECOs and the grade
 make drc-full    # the kit's DRC deck with its extra rules on release 1.4 (over three hours)
 make drc-latchup # the latch-up rules LU.c and LU.c1 tile by tile (about 20 minutes)
 ```
 
 The project's own checks cover what the sign-off command does not measure. Each has a target for
 release 1.0 (`check-layout`, ...), and one for each ECO (`eco-check-layout`, `p12-check-layout`,
-`p13-check-layout`, `p14-check-layout`, ...); `make signoff` runs those of the ECOs.
+`p13-check-layout`, `p14-check-layout`, ...) and for the grade (`g133-check-layout`, ...);
+`make signoff` runs those of the ECOs and the grade.
 
 | Target | Check |
 |---|---|
@@ -339,6 +397,11 @@ release 1.0 (`check-layout`, ...), and one for each ECO (`eco-check-layout`, `p1
 | `p14-check-spares`, `p14-check-spares-faults` | the spares that release 1.4 uses wired as its plan says, the rest as in release 1.3; nine planted faults |
 | `p14-cone-fault` | the proof of release 1.4's mapped cone fails on a copy with two inputs swapped |
 | `spare-adequacy` | release 1.1's cone and one slice's cone of release 1.2, mapped onto the spare masters, bound to free spares within 150 um |
+| `g133-clock-report` | as `clock-report`, and fails when the SRAM clock advance is under 0.85 ns at the slow corner |
+| `g133-lockstep`, `g133-lockstep-netlist`, `g133-lockstep-fault` | the grade's RTL and final netlist against release 1.4's RTL, nothing masked; a planted accumulator fault must fail |
+| `g133-check-spares`, `g133-check-spares-faults` | the grade's spares as its plan puts them, every cell within reach; the planted faults |
+| `bench-133`, `bench-133-fault` | the grade's bench on release 1.4's RTL at 7.5 ns; the planted fault of the held-scan flag must fail in the new parts |
+| `proof-result-active`, `proof-result-active-fault` | release 1.4 against its surviving mutant by k-induction; two planted faults must fail with a counterexample |
 
 `build/` may be a link to a folder on a cache disk. A stage is redone when the content of its
 inputs changes.
