@@ -478,8 +478,8 @@ and fast corners, before any RTL change. Each path class was worked at 7.5 ns.
        corner, measured from the latest SRAM clock pin to the read registers' mean arrival.
        Typical and fast are reported. Release 1.4's read had +1.097 ns at 8.333 ns, so the read
        was not the class at risk; the advance still costs the SRAM inputs one for one.
-     - ``make g133-clock-report``: 0.952, 0.592 and 0.390 ns at slow, typical and fast (r31);
-       grade sign-off ``slack`` (r32)
+     - ``make g133-clock-report``: 0.984, 0.631 and 0.428 ns at slow, typical and fast (r32);
+       grade sign-off ``slack``, SRAM read +0.334 ns (r32)
    * - G3
      - A clamp on the 32-bit noise sum costs most of the gain it is for and can never fire, since
        the largest sum is 0xFFFFFF00.

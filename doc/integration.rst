@@ -30,10 +30,12 @@ What changes:
 - The timing models (``views_133/altair_bse_*.lib``) and their clock: ``clk`` at 7.5 ns. The
   chip's constraints for the grade take ``clk`` at 7.5 ns and bound the ring crossing and the
   release of ``rst_n`` at 7.5 ns.
-- The SRAMs are clocked about 0.95 ns ahead of the registers at the slow corner (0.59 ns typical,
-  0.39 ns fast) in place of about 0.39 ns. This is inside the block and shows at the pins only
-  through the models' clock-tree arcs.
-- Workload power, from sign-off's power check at the typical corner, and the spare list
+- The SRAMs are clocked about 0.98 ns ahead of the registers at the slow corner (0.63 ns typical,
+  0.43 ns fast) in place of about 0.38 ns. The tree builds this by delaying the register branches,
+  so the block's clock insertion is about 0.7 ns longer at the slow corner (2.41 ns mean against
+  1.73 ns), which the models' clock-tree arcs carry to the chip.
+- Workload power, 53.18 mW against release 1.4's 47.90 mW (sign-off's power check at the typical
+  corner, run r32), and the spare list
   (``views_133/altair_bse_spares.txt``), which holds the grade's own 2030 spare and tie cells at
   their places.
 

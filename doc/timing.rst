@@ -254,3 +254,24 @@ SRAM address         +2.909 ns   ``sram_address[5]`` to ``A_ADDR[5]``
 Reset recovery       +4.941 ns   synchronizer to ``hold[73]``, slice 0
 Ring crossing        +6.472 ns   ``shadow[1]`` to ``taken_grid_last[1]``
 ==================== =========== =====================================================================
+
+The grade's clock tree (``make g133-clock-report`` on the final layout, run r32). The SRAMs' 0.9 ns
+advance is built by delaying the register branches, so the insertion at the registers is about
+0.7 ns longer than release 1.4's at the slow corner, and the tree takes 4.12 mW against 3.48 mW.
+
+=========================================== ================ ================ ================
+Figure                                      slow             typ              fast
+=========================================== ================ ================ ================
+``clk`` insertion, 3,311 registers          2.350-2.501 ns   1.509-1.590 ns   1.020-1.098 ns
+``clk`` mean arrival                        2.410 ns         1.549 ns         1.066 ns
+``clk`` skew                                0.151 ns         0.081 ns         0.078 ns
+``clk`` port registers, largest offset      0.091 ns         0.041 ns         0.038 ns
+SRAM clock advance (latest SRAM pin to the  0.984 ns         0.631 ns         0.428 ns
+mean of the 480 read registers)
+``ring_clk`` insertion, 38 registers        0.382-0.387 ns   0.256-0.262 ns   0.189-0.196 ns
+=========================================== ================ ================ ================
+
+The grade's final global route used 11.1% of the tracks (Metal2 10.8%, Metal3 14.5%, Metal4 10.5%,
+Metal5 9.6%) with no overflow. The tightest window, (792.0, 878.4) to (820.8, 907.2) um, is filled
+to 90% of what detailed routing can use, at the west side of the hub where the energy stage's fence
+begins. The models compare with the flat layout in 58 port checks, from 11 ps worse to equal.
