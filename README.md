@@ -53,6 +53,27 @@ planted fault, the spare check and its planted faults, the bench on release 1.4'
 fault, and the proof of release 1.4's surviving mutant. `views_133/` holds the grade's abstract,
 timing models and spare list; `views/` stays release 1.4's.
 
+What is not, or only in part, for the grade:
+
+- The kit's extra DRC rules and density are left out of the sign-off run, as for releases 1.0 to
+  1.4, and the full deck (`make drc-full`) has not run on the grade's layout.
+- The closing select of slice 3 keeps +0.199 ns at the slow corner, the least of any class. It
+  carries about 1 mm of wire from the sequencer, and the flow's nominal estimate reads it 0.41 ns
+  better than sign-off's maximum RC; the grade's repairs now estimate each corner with sign-off's
+  factors (`runs/r31_layout_133.rst`).
+- The trial's path classes come from placement with ideal clocks. The changes that the plan held
+  ready for the write data and the noise sum were not applied, since no class failed; the routed
+  grade keeps +0.835 and +0.331 ns on them.
+- The SRAM advance is built by delaying the register branches: the clock's insertion is about
+  0.7 ns longer than release 1.4's, its skew 0.151 ns at the slow corner (own report) against
+  0.104 ns, and its power 4.12 mW against 3.48 mW.
+- The spare plan of release 1.3 needed a 5 um allowance for the shift of a placed cluster, which
+  moved two cluster centres; the template, pitch, reach and names are release 1.3's.
+- The sign-off's mutant draw leaves release 1.4's survivor (`u_result.active` stuck at 0 in
+  `result_busy`), which the own proof shows equivalent; the sign-off does not count that proof.
+- Every figure on an SRAM path rests on the kit's SRAM Liberty models, so it is an estimate; so is
+  the memories' share of the power.
+
 ## Release 1.4
 
 Release 1.4 is the first fix made from the spare cells. Bit 37 of each winner word, `waited`, is
