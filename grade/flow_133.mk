@@ -205,3 +205,25 @@ doc/layout_133.png: $(G133_GDS) flow/picture.tcl
 		PICTURE_RESOLUTION=3.5 openroad -exit flow/picture.tcl
 
 g133-picture: doc/layout_133.png
+
+# FULL DRC DECK
+# The kit's deck with its extra rules on the grade's GDS, from a copy of the grade's configuration with
+# them on, as drc-full does for release 1.4 (over three hours). The latch-up rules LU.c and LU.c1 run
+# tile by tile in g133-drc-latchup.
+G133_DRC := build/grade_133/drc_full
+
+.PHONY: g133-drc-full g133-drc-latchup
+
+g133-drc-full: $(G133_GDS)
+	mkdir -p $(G133_DRC)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/altair_bse_133.block.toml > $(G133_DRC)/altair_bse_133.block.toml
+	grep -qx 'extra_rules = true' $(G133_DRC)/altair_bse_133.block.toml
+	sed 's|"signoff/altair_bse_133.block.toml"|"$(G133_DRC)/altair_bse_133.block.toml"|' $(G133_CONFIG) \
+		| sed '1i name = "altair_bse_133"' > $(G133_DRC)/altair_bse_133.toml
+	grep -q '"$(G133_DRC)/altair_bse_133.block.toml"' $(G133_DRC)/altair_bse_133.toml
+	signoff run $(G133_DRC)/altair_bse_133.toml --only drc -j 6 --out $(SIGNOFF_OUT)/g133-drc-full
+
+g133-drc-latchup: $(G133_GDS)
+	$${PYTHON_EXE:?} scripts/latchup_tiles.py --gds $(G133_GDS) \
+		--deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
+		--work $(G133)/latchup --jobs 12 | tee $(G133)/latchup.txt; exit $${PIPESTATUS[0]}
