@@ -211,6 +211,7 @@ g133-picture: doc/layout_133.png
 # them on, as drc-full does for release 1.4 (over three hours). The latch-up rules LU.c and LU.c1 run
 # tile by tile in g133-drc-latchup.
 G133_DRC := build/grade_133/drc_full
+G133_LATCHUP_JOBS ?= 12
 
 .PHONY: g133-drc-full g133-drc-latchup
 
@@ -226,4 +227,4 @@ g133-drc-full: $(G133_GDS)
 g133-drc-latchup: $(G133_GDS)
 	$${PYTHON_EXE:?} scripts/latchup_tiles.py --gds $(G133_GDS) \
 		--deck $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
-		--work $(G133)/latchup --jobs 12 | tee $(G133)/latchup.txt; exit $${PIPESTATUS[0]}
+		--work $(G133)/latchup --jobs $(G133_LATCHUP_JOBS) | tee $(G133)/latchup.txt; exit $${PIPESTATUS[0]}
