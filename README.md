@@ -53,6 +53,16 @@ planted fault, the spare check and its planted faults, the bench on release 1.4'
 fault, and the proof of release 1.4's surviving mutant. `views_133/` holds the grade's abstract,
 timing models and spare list; `views/` stays release 1.4's.
 
+Release 2.0 is commit `74b2792`. In a fresh clone of it on a machine with no earlier build
+results, `make signoff` rebuilt releases 1.0 to 1.4 and the grade and signed each off with its own
+configuration (**SIGNOFF PASS**, 29, 31, 32, 32, 33 and 32 checks; the lock check of releases 1.0
+and 1.1 ran apart in the clone and passed), and the own checks on releases 1.1 to 1.4 and the grade
+passed 9 of 9, 12 of 12, 11 of 11, 15 of 15 and 18 of 18, in 226 minutes. The grade's final DEF,
+netlist and spare list came out byte for byte as in the working tree, and its views equal
+`views_133/`. The release run (`signoff run signoff/altair_bse_133.toml --release`) then gave
+**SIGNOFF PASS** with nothing pending (run r33, `runs/r33_release_2_0.rst`), with the figures of the
+table above.
+
 What is not, or only in part, for the grade:
 
 - The kit's extra DRC rules and density are left out of the sign-off run, as for releases 1.0 to
