@@ -29,3 +29,4 @@ r30,a981714,trial-placement,0.838,0.000,0.151,,,320957,20717,r30_trial_133.rst
 r31,c8647a4,gds,0.199,0.000,0.069,0,0,444670,20709,r31_layout_133.rst
 r32,c8647a4,signoff,0.199,0.000,0.069,0,0,444670,20709,r32_signoff_133.rst
 r33,74b2792,release,0.199,0.000,0.069,0,0,444670,20709,r33_release_2_0.rst
+r34,74b2792,drc-full,,,,,0,,,r34_full_drc_133.rst

@@ -66,7 +66,10 @@ table above.
 What is not, or only in part, for the grade:
 
 - The kit's extra DRC rules and density are left out of the sign-off run, as for releases 1.0 to
-  1.4, and the full deck (`make drc-full`) has not run on the grade's layout.
+  1.4. The full deck (`make g133-drc-full`, run r34) found no marker in the main rules and in parts
+  1 to 3 and 5 of the extra rules; LU.c and LU.c1 reached the check's time-out and gave 0 markers
+  tile by tile (`make g133-drc-latchup`, the project's own stand-in), and part 0 (NW, PWB, MIM and
+  others) did not finish in either run, so it has not been read on the grade. Density was not run.
 - The closing select of slice 3 keeps +0.199 ns at the slow corner, the least of any class. It
   carries about 1 mm of wire from the sequencer, and the flow's nominal estimate reads it 0.41 ns
   better than sign-off's maximum RC; the grade's repairs now estimate each corner with sign-off's
