@@ -155,11 +155,12 @@ Throughput
 ----------
 
 For a grid of two or more cells the engine takes one correlation every four
-cycles of ``clk`` when they are offered back to back. On a 256-cell grid the
-first accepted correlations of two consecutive milliseconds with no dump
-between them lie at most 1024 cycles apart, which is 4.0 cycles per cell. The
-specification allows at most 4.0. In steady state, when the millisecond before
-also followed one of the same period, they lie exactly 1024 cycles apart. The
+cycles of ``clk`` when they are offered back to back. On a grid of ``N``
+cells, two or more, the first accepted correlations of two consecutive
+milliseconds with no dump between them lie at most ``4 * N`` cycles apart (1024
+on a 256-cell grid, which is 4.0 cycles per cell). The specification allows at
+most 4.0. In steady state, when the millisecond before also followed one of the
+same period, they lie exactly ``4 * N`` cycles apart. The
 first pair after a memory clear or a dump may be up to two cycles shorter,
 since the first correlation of a millisecond is not tied to the four-cycle
 rhythm of the one before.
@@ -189,7 +190,10 @@ of step. The engine therefore frames the stream:
   the engine accepts that correlation and holds it inside, with ``corr_ready``
   low. It first processes each missing cell with ``I = Q = 0``, counts each
   such cell as *missing*, and runs a dump if one is due. It then processes the
-  held correlation as cell 0 of the next millisecond.
+  held correlation as cell 0 of the next millisecond. When no dump runs,
+  ``corr_ready`` is high again in cycle ``P + 3``, ``P`` being the held
+  correlation's processing cycle (see `Held scans`_), unless a taken
+  configuration is waiting for its ``corr_som``.
 - A correlation without ``corr_som`` after ``N`` cells of the millisecond in
   progress is accepted and dropped, and counted as *extra*.
 
@@ -252,6 +256,8 @@ last cell.
 
 When a dump is due before the previous dump's winner word has been taken, the
 scan waits for it, and ``corr_ready`` stays low until this scan has ended.
+The first result word is then offered, and ``corr_ready`` is high again, within
+``N + 32`` cycles of the cycle in which that winner word is taken.
 Bit 37 of the winner word tells the host whether its scan waited (see
 `Held scans`_).
 
@@ -401,9 +407,10 @@ behind it. The shadow holds the configuration that the engine uses.
      - ``D``, the dump length in 20 ms windows, 1 to 1023. Zero is taken as 1.
 
 On a rising edge of ``ring_clk`` with ``ring_shift`` high the register moves
-one place toward bit 0, taking ``ring_in`` into bit 17. ``ring_out`` is a
-flip-flop that shows bit 0. The host therefore sends bit 0 first, and the old
-contents leave on ``ring_out`` bit 0 first, which lets rings be chained.
+one place toward bit 0, taking ``ring_in`` into bit 17. ``ring_out`` is bit 0
+of the shift register, with no stage of its own, so each ring adds 18 bits to a
+chain. The host therefore sends bit 0 first, and the old contents leave on
+``ring_out`` bit 0 first, which lets rings be chained.
 
 On a rising edge with ``ring_update`` high the shadow takes the shift register
 and the engine is told that the configuration has changed. The shadow takes
@@ -430,9 +437,9 @@ once after every release of ``rst_n``, whatever happened in the ring before.
 A taken value whose two fields equal those of the last value taken changes
 nothing. A dump length of zero compares equal to one, so ``D = 0`` and ``D = 1``
 written over each other change nothing. Any other taken value is a new
-configuration and restarts the integration as below. Writing the configuration
-in force again therefore does not restart the engine, and neither does a ring
-reset while the defaults are in force. Release 1.0 compared the fields as
+configuration and restarts the integration as below. Writing the last value
+taken again therefore does not restart the engine, and neither does a ring
+reset when the defaults were the last value taken. Release 1.0 compared the fields as
 written, so there ``D = 0`` and ``D = 1`` differed, and writing one over the
 other restarted the integration.
 
