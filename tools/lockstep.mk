@@ -179,3 +179,26 @@ g133-lockstep-fault: $(P14_SRC)/.patched $(G133_SRC)/.patched grade/faults/$(G13
 	if [ $$4 -ne 0 ]; then echo "$@: the bench itself failed"; exit 1; fi; \
 	if [ $$1 -eq 0 ] && [ $$2 -eq 0 ]; then echo "$@: no port or memory mismatch"; exit 1; fi; \
 	echo "$@: $(G133_LOCKSTEP_FAULT) caught: ports $$1, memory $$2, enables $$3"
+
+# RELEASE 1.4 AGAINST RELEASES 1.5 AND 2.1
+# Each fixed layout's final netlist beside release 1.4's RTL, with nothing left out: the fix changes
+# only what follows an assertion of ring_rst_n just after an update, which these runs don't drive (the
+# ring is reset once, at the start, with both resets).
+P15_LOCKSTEP := $(P15)/lockstep
+G21_LOCKSTEP := $(G21)/lockstep
+
+.PHONY: p15-lockstep-netlist g21-lockstep-netlist
+
+p15-lockstep-netlist: $(P14_SRC)/.patched $(P15_GDS)
+	$(call lockstep_netlist_models,$(P15_RESULTS)/6_final.v,$(P15_LOCKSTEP)/netlist)
+	$(call lockstep_build,$(P15_LOCKSTEP)/netlist,$(call LOCKSTEP_NETLIST_SOURCES,$(P15_LOCKSTEP)/netlist),-DLOCKSTEP_NETLIST \
+		-DLOCKSTEP_REFERENCE_1_4,$(P14_RTL_FILES),r14_)
+	$(call lockstep_simulate,$(P15_LOCKSTEP)/netlist)
+	$(call lockstep_passed,$(P15_LOCKSTEP)/netlist)
+
+g21-lockstep-netlist: $(P14_SRC)/.patched $(G21_GDS)
+	$(call lockstep_netlist_models,$(G21_RESULTS)/6_final.v,$(G21_LOCKSTEP)/netlist)
+	$(call lockstep_build,$(G21_LOCKSTEP)/netlist,$(call LOCKSTEP_NETLIST_SOURCES,$(G21_LOCKSTEP)/netlist),-DLOCKSTEP_NETLIST \
+		-DLOCKSTEP_REFERENCE_1_4,$(P14_RTL_FILES),r14_)
+	$(call lockstep_simulate,$(G21_LOCKSTEP)/netlist)
+	$(call lockstep_passed,$(G21_LOCKSTEP)/netlist)

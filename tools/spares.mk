@@ -112,3 +112,17 @@ spare-fix-cone-fault:
 	$(call fix_prove,$(FIX_DIR)/fault/equivalence,$(FIX_DIR)/fault/$(FIX_MODULE)_mapped.v)
 	[ "$$(cat $(FIX_DIR)/fault/equivalence/exit_code)" -ne 0 ]
 	@echo "spare-fix-cone-fault: the proof fails on the copy with swapped inputs"
+
+# A cone without an a21oi: spare-fix-cone-swap proves a copy of the mapping whose first nand2 is a nor2,
+# which must fail.
+.PHONY: spare-fix-cone-swap
+
+spare-fix-cone-swap:
+	@[ -f $(FIX_DIR)/$(FIX_MODULE)_mapped.v ] || { echo "spare-fix-cone-swap: run spare-fix-cone first"; exit 1; }
+	mkdir -p $(FIX_DIR)/swap
+	awk '/sg13g2_nand2_1/ && !done { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
+		$(FIX_DIR)/$(FIX_MODULE)_mapped.v > $(FIX_DIR)/swap/$(FIX_MODULE)_mapped.v
+	! cmp -s $(FIX_DIR)/$(FIX_MODULE)_mapped.v $(FIX_DIR)/swap/$(FIX_MODULE)_mapped.v
+	$(call fix_prove,$(FIX_DIR)/swap/equivalence,$(FIX_DIR)/swap/$(FIX_MODULE)_mapped.v)
+	[ "$$(cat $(FIX_DIR)/swap/equivalence/exit_code)" -ne 0 ]
+	@echo "spare-fix-cone-swap: the proof fails on the copy with a nor2 for the first nand2"
