@@ -252,10 +252,13 @@ include $(ROOT)/eco/eco.mk
 include $(ROOT)/eco/eco_1_2.mk
 include $(ROOT)/eco/eco_1_3.mk
 include $(ROOT)/eco/eco_1_4.mk
+include $(ROOT)/eco/eco_1_5.mk
 include $(ROOT)/grade/grade_133.mk
 include $(ROOT)/grade/flow_133.mk
+include $(ROOT)/grade/eco_2_1.mk
 include $(ROOT)/verif/proofs/proofs.mk
 include $(ROOT)/tools/bench_133.mk
 include $(ROOT)/checks.mk
 include $(ROOT)/tools/lockstep.mk
+include $(ROOT)/tools/ring_reset.mk
 include $(ROOT)/tools/spares.mk

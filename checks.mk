@@ -17,7 +17,8 @@ early: $(PLACE_DEF)
 
 # The released sources no longer change, so CI checks their lock and design files and leaves their
 # benches and mutants to make signoff. The grade gets its bench, coverage and mutants, its lockstep
-# against release 1.4 and its flow through placement; release 1.0's flow runs as well.
+# against release 1.4 and its flow through placement; release 1.0's flow runs as well. Releases 1.5
+# and 2.1 get their benches, coverage and mutants.
 design-1-0:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/design-1-0
 
@@ -32,15 +33,17 @@ design-1-4: $(P14_SRC)/.patched
 
 ci:
 	scripts/ci_steps.sh model-check design-1-0 design-1-1 design-1-2 p13-design design-1-4 g133-function g133-lockstep \
+		p15-function g21-function \
 		proof-result-active g133-long-runs synth floorplan place check-floorplan equivalence early g133-place \
 		g133-check-floorplan g133-placed-equivalence g133-early
 
 # FULL SIGN-OFF
 # Rebuilds release 1.0 to GDS from the frozen sources and signs it off, then builds the ECO of
 # release 1.1 on its routed database, the power ECO of release 1.2 on 1.1's, the spare cells of
-# release 1.3 on 1.2's and the fix in metal of release 1.4 on 1.3's, signs each off, and runs the
-# project's own checks of what the command does not measure on each ECO's layout, netlist and patched
-# sources, the lockstep checks and the spare checks among them.
+# release 1.3 on 1.2's and the fix in metal of release 1.4 on 1.3's, builds the 133 MHz grade
+# (release 2.0) and the ring reset fix in metal on release 1.4 (release 1.5) and on the grade (release
+# 2.1), signs each off, and runs the project's own checks of what the command does not measure on each
+# ECO's layout, netlist and patched sources, the lockstep checks and the spare checks among them.
 signoff-run: $(GDS)
 	signoff run $(SIGNOFF_CONFIG) -j 12
 
@@ -78,7 +81,8 @@ check-overflow: $(ROUTE_ODB)
 
 signoff:
 	scripts/ci_steps.sh signoff-run eco-signoff-run eco-own-checks p12-signoff-run p12-own-checks p13-signoff-run \
-		p13-own-checks p14-signoff-run p14-own-checks g133-signoff-run g133-own-checks
+		p13-own-checks p14-signoff-run p14-own-checks g133-signoff-run g133-own-checks p15-signoff-run p15-own-checks \
+		g21-signoff-run g21-own-checks
 
 # README PICTURE
 doc/layout.png: $(ROUTE_ODB) flow/picture.tcl

@@ -84,7 +84,15 @@ foreach line [split [string trim [read $stream]] "\n"] {
         error "spare_fix: $line, but the pin is on [[$iterm getNet] getName]"
       }
       set net [find_net $block [lindex $words 3]]
+      # A tie net is kept from repair as dont-touch; it stays so once the pin has joined it.
+      set kept [$net isDoNotTouch]
+      if {$kept} {
+        $net setDoNotTouch 0
+      }
       $iterm connect $net
+      if {$kept} {
+        $net setDoNotTouch 1
+      }
       dict set touched [$net getName] $net
       if {[lsearch -exact {D SCD A A1 A2 B B1 S A0} [lindex $words 2]] >= 0} {
         lappend connected [lindex $words 1] [lindex $words 2]
