@@ -202,3 +202,26 @@ g21-lockstep-netlist: $(P14_SRC)/.patched $(G21_GDS)
 		-DLOCKSTEP_REFERENCE_1_4,$(P14_RTL_FILES),r14_)
 	$(call lockstep_simulate,$(G21_LOCKSTEP)/netlist)
 	$(call lockstep_passed,$(G21_LOCKSTEP)/netlist)
+
+# The mutant that survives the sign-off's draw on releases 1.5 and 2.1 (read_accumulator stuck at 0 in
+# the high macro's enable) planted in a copy of release 1.5's RTL must fail against release 1.4's RTL
+# with enable mismatches alone: the lockstep bench checks each cell's enables against the plan's table.
+P15_LOCKSTEP_MUTANT := high_enable_every_read
+
+.PHONY: p15-lockstep-mutant
+
+p15-lockstep-mutant: $(P14_SRC)/.patched $(P15_SRC)/.patched eco/faults/$(P15_LOCKSTEP_MUTANT).patch
+	rm -rf $(P15_LOCKSTEP)/mutant && mkdir -p $(P15_LOCKSTEP)/mutant/src/rtl
+	cp $(P15_RTL_FILES) $(P15_LOCKSTEP)/mutant/src/rtl/
+	patch -d $(P15_LOCKSTEP)/mutant/src -p1 --no-backup-if-mismatch -s < eco/faults/$(P15_LOCKSTEP_MUTANT).patch
+	$(call lockstep_build,$(P15_LOCKSTEP)/mutant/check,$(SIM_SRAM_MODELS) $(SIM_CELL_MODELS) \
+		$(addprefix $(P15_LOCKSTEP)/mutant/src/rtl/,$(notdir $(P15_RTL_FILES))),-DLOCKSTEP_REFERENCE_1_4,$(P14_RTL_FILES),r14_)
+	$(call lockstep_simulate,$(P15_LOCKSTEP)/mutant/check)
+	@log=$(P15_LOCKSTEP)/mutant/check/sim.log; \
+	counts=$$(sed -n 's/^LOCKSTEP mismatches: ports \([0-9]*\), memory \([0-9]*\), enables \([0-9]*\), bench \([0-9]*\)$$/\1 \2 \3 \4/p' $$log); \
+	set -- $$counts; \
+	if [ $$# -ne 4 ]; then echo "$@: the check did not finish"; exit 1; fi; \
+	if grep -q '^LOCKSTEP PASS' $$log || grep -qx 'exit 0' $$log; then echo "$@: the check passed"; exit 1; fi; \
+	if [ $$3 -eq 0 ] || [ $$1 -ne 0 ] || [ $$2 -ne 0 ] || [ $$4 -ne 0 ]; then \
+		echo "$@: ports $$1, memory $$2, enables $$3, bench $$4; enable mismatches alone expected"; exit 1; fi; \
+	echo "$@: $(P15_LOCKSTEP_MUTANT) caught by $$3 enable mismatches, no port or memory mismatch"
