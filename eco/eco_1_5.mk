@@ -206,15 +206,24 @@ p15-ring-reset-before: $(P14_GDS) $(P15_SRC)/.patched
 	@echo "p15-ring-reset-before: the case fails on release 1.4's netlist"
 
 # SPARE CHECK
-# The spares that the plan binds must be wired; every other spare stays as release 1.4 left it.
-p15-check-spares: $(P15_GDS) $(P13_PLAN) $(P15_EDITS)
-	$(P13_SPARE_CHECK) --def $(P15_RESULTS)/6_final.def --spares $(P13_SPARES) --used $(P15_PLAN) \
+# The spares that release 1.4's and release 1.5's plans bind must be wired, release 1.5's first in the
+# merged plan; every other spare stays as release 1.3 left it.
+P15_USED := $(P15_FIX)/used.json
+
+$(P15_USED): $(P14_EDITS) $(P15_EDITS)
+	python3 -c 'import json, sys; new, old = (json.load(open(path)) for path in sys.argv[1:3]); \
+		used = {"registers": {**new["registers"], **old["registers"]}, "cells": new["cells"] + old["cells"], \
+		"scan_edits": new["scan_edits"] + old["scan_edits"], "nets": {**new["nets"], **old["nets"]}}; \
+		json.dump(used, open(sys.argv[3], "w"), indent=1)' $(P15_PLAN) $(P14_PLAN) $@
+
+p15-check-spares: $(P15_GDS) $(P13_PLAN) $(P15_USED)
+	$(P13_SPARE_CHECK) --def $(P15_RESULTS)/6_final.def --spares $(P13_SPARES) --used $(P15_USED) \
 		| tee $(P15)/check_spares.txt; exit $${PIPESTATUS[0]}
 
-p15-check-spares-faults: $(P15_GDS) $(P13_PLAN) $(P15_EDITS)
+p15-check-spares-faults: $(P15_GDS) $(P13_PLAN) $(P15_USED)
 	rm -rf $(P15)/spare_faults && mkdir -p $(P15)/spare_faults
 	python3 scripts/spare_faults.py --def $(P15_RESULTS)/6_final.def --spares $(P13_SPARES) --plan $(P13_PLAN) \
-		--floorplan $(FLOORPLAN_DIR)/plan.json --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --used $(P15_PLAN) \
+		--floorplan $(FLOORPLAN_DIR)/plan.json --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --used $(P15_USED) \
 		--out $(P15)/spare_faults
 	while read -r name def spares used expect; do \
 		$(P13_SPARE_CHECK) --def $$def --spares $$spares --used $$used > $(P15)/spare_faults/$$name.txt 2>&1; status=$$?; \
@@ -227,7 +236,7 @@ p15-check-spares-faults: $(P15_GDS) $(P13_PLAN) $(P15_EDITS)
 p15-own-checks: $(P15_GDS)
 	scripts/ci_steps.sh p15-check-layout p15-check-overflow p15-clock-report p15-compare-views p15-ir p15-xcheck \
 		p15-long-runs p15-scan-shift p15-equivalence p15-lockstep-netlist p15-ring-reset p15-ring-reset-before \
-		p15-check-spares p15-check-spares-faults p15-cone-fault
+		p15-lockstep-mutant p15-check-spares p15-check-spares-faults p15-cone-fault
 
 # PICTURE
 # The used spares and the fix's new nets beside the ring's registers.

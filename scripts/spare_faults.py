@@ -193,14 +193,16 @@ def used_faults(text, args, fix, plan, outputs, out, functional, driver):
                    f"{free['name']} is wired but the fix plan does not use it"))
 
     # USED FLOP RESET OFF ITS TIE
-    name = "used_reset_on_net"
-    flop = next(iter(fix["registers"].values()))["spare"]
-    reset_tie = ties[(flop, "RESET_B")]
-    spoilt = remove_connection(text, reset_tie["net"], flop, "RESET_B", nets)
-    spoilt = add_connection(spoilt, functional, flop, "RESET_B", section(spoilt, "NETS"))
-    Path(out / f"{name}.def").write_text(spoilt)
-    faults.append((name, out / f"{name}.def", args.spares, args.used,
-                   f"input {flop}/RESET_B is driven by {driver}, not by a tiehi of {spares[flop][1]['name']}"))
+    # Only where the plan uses a spare flop.
+    if fix["registers"]:
+        name = "used_reset_on_net"
+        flop = next(iter(fix["registers"].values()))["spare"]
+        reset_tie = ties[(flop, "RESET_B")]
+        spoilt = remove_connection(text, reset_tie["net"], flop, "RESET_B", nets)
+        spoilt = add_connection(spoilt, functional, flop, "RESET_B", section(spoilt, "NETS"))
+        Path(out / f"{name}.def").write_text(spoilt)
+        faults.append((name, out / f"{name}.def", args.spares, args.used,
+                       f"input {flop}/RESET_B is driven by {driver}, not by a tiehi of {spares[flop][1]['name']}"))
 
     # FIX PLAN WITHOUT A WIRED SPARE
     # The layout is left as it is and the plan is spoilt.
