@@ -69,6 +69,34 @@ altair_bse_1_4,setup_slack_ns,0.473884
 altair_bse_1_4,synth_cells,19884
 altair_bse_1_4,timed_endpoints,18072
 altair_bse_1_4,wire_length_um,1.61335e+06
+altair_bse_1_5,bench_cycles_per_cell,4
+altair_bse_1_5,cell_area_um2,432947
+altair_bse_1_5,core_area_um2,3.46351e+06
+altair_bse_1_5,die_area_um2,3.54502e+06
+altair_bse_1_5,excepted_endpoints,82
+altair_bse_1_5,exceptions,11
+altair_bse_1_5,hold_slack_ns,0.058665
+altair_bse_1_5,max_delays_ns,8.333
+altair_bse_1_5,period_ns,8.333
+altair_bse_1_5,power_mw,47.9037
+altair_bse_1_5,setup_slack_ns,0.473884
+altair_bse_1_5,synth_cells,20131
+altair_bse_1_5,timed_endpoints,18070
+altair_bse_1_5,wire_length_um,1.61349e+06
+altair_bse_2_1,bench_cycles_per_cell,4
+altair_bse_2_1,cell_area_um2,444670
+altair_bse_2_1,core_area_um2,3.46351e+06
+altair_bse_2_1,die_area_um2,3.54502e+06
+altair_bse_2_1,excepted_endpoints,82
+altair_bse_2_1,exceptions,11
+altair_bse_2_1,hold_slack_ns,0.068625
+altair_bse_2_1,max_delays_ns,7.5
+altair_bse_2_1,period_ns,7.5
+altair_bse_2_1,power_mw,53.1803
+altair_bse_2_1,setup_slack_ns,0.198982
+altair_bse_2_1,synth_cells,20529
+altair_bse_2_1,timed_endpoints,18070
+altair_bse_2_1,wire_length_um,1.67418e+06
 altair_bse_eco,bench_cycles_per_cell,4
 altair_bse_eco,cell_area_um2,406701
 altair_bse_eco,core_area_um2,3.46351e+06
