@@ -5,12 +5,38 @@ Altair-BSE is delivered as one flat hard macro, ``altair_bse``, in IHP SG13G2. T
 what the chip must provide and what it receives. The ports and their behaviour are specified in
 ``doc/interface.rst``, and the plan with its derivations is ``doc/plan.rst``.
 
+Releases 1.5 and 2.1: the ring reset fix
+----------------------------------------
+
+Release 1.5 replaces release 1.4 (120 MHz) and release 2.1 replaces release 2.0 (the 133 MHz grade).
+In both, a ``ring_update`` edge followed at once by an assertion of ``ring_rst_n`` is taken, as
+``doc/interface.rst`` has always said; in releases 1.4 and 2.0 it was lost when the number of
+updates since the ring's release was odd and no ``clk`` edge came between the two. Each was made in
+metal and vias alone on the release it replaces:
+
+- The ports, pins, pin order, outline, keep-out, supply straps, clock tree and every cell, fill
+  included, are those of release 1.4 or 2.0; sign-off's frozen check holds the base layers to that
+  final layout. The abstracts differ in their first line only; the timing models were written
+  afresh (``views_1_5/``, ``views_2_1/``).
+- The ring's update toggle, ``u_ring.update_toggle``, has its reset pin on a tie-high net, and a
+  spare ``nand2`` and inverter of cluster ``c00_06`` gate its data pin with ``ring_rst_n``
+  (``doc/fix_1_5.png``, ``doc/fix_2_1.png``). The free-spare lists lose those two cells.
+- ``ring_rst_n`` now reaches the toggle's data pin as well as the reset pins of the shift register
+  and release flag. Its port budget (20 ns on ``ring_clk``) is unchanged; the fix plan's estimate
+  gave the path 27.0 ns of setup slack at the slow corner.
+- The scan chains keep their order and length; the toggle stays on chain 8. Since ``ring_rst_n`` no
+  longer clears the toggle, test patterns that use the ring reset must be generated again from the
+  released netlist.
+- Timing, power and IR drop are those of the release replaced, to the digit that sign-off gives,
+  but for the ring-to-``clk`` crossing in shift mode, 1.5 ps (release 1.5) and 0.5 ps (release 2.1)
+  less (run r35).
+
 Release 2.0: the 133 MHz grade
 ------------------------------
 
 Release 2.0 adds a faster grade of the same engine, ``altair_bse`` closed at 133.3 MHz (7.5 ns) as a
 layout of its own. It drops into release 1.4's place in the chip's floorplan. Releases 1.0 to 1.4
-stay as they are, and the 120 MHz block remains release 1.4.
+stay as they are.
 
 What stays the same:
 
@@ -253,7 +279,12 @@ Clocks and resets
 - ``rst_n`` may be asserted and released at any time, without a clock. The block synchronizes its
   release to ``clk``, and the registers leave reset two ``clk`` edges later.
 - ``ring_rst_n`` must be released on a rising ``ring_clk`` edge, since it is timed like
-  ``ring_in`` and has no release synchronizer inside the block.
+  ``ring_in`` and has no release synchronizer inside the block. It may be asserted at any time,
+  also just after an update, whose configuration the engine still takes.
+- The ring's update toggle is cleared on ``ring_clk`` edges while ``ring_rst_n`` is low, not by the
+  assertion itself. Give ``ring_clk`` at least one rising edge in the ring reset after power-up: the
+  block works without it, but a four-state simulation shows the toggle, and the configuration that
+  the engine takes after the ring's release, as unknown until that edge.
 - In scan mode (``scan_mode`` high) ``rst_n`` reaches the registers directly and every clock gate
   is open. Both clocks then come from the tester at 20 MHz.
 

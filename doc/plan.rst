@@ -209,7 +209,9 @@ late, on cells and nets. The only data crossing is the configuration, from ``rin
 ``clk``. Its control is the ring's update toggle, which passes a two-stage ``bse_sync``. The shadow
 registers hold still between updates and are taken as qualified data once the synchronized toggle
 has changed. The crossing and the asynchronous ``rst_n`` input keep a maximum-delay bound of one
-``clk`` period.
+``clk`` period. The assertion of ``ring_rst_n`` is asynchronous too, but it stays in the ring's
+domain: it clears the shift register at once and reaches the update toggle only through its data
+pin (Resets), so no register on ``clk`` reads it.
 
 Clock gating is by ``bse_clock_gate``. We gate the lane registers, the dump lanes outside a dump
 and the read registers outside their slots. The SRAMs need no gate, since ``A_MEN`` is low in idle
@@ -230,9 +232,16 @@ forces one copy of the shadow registers in the first cycle after release, whatev
 and the engine's reference copy of the toggle follows the synchronized toggle from then on. A flip
 that is still passing the synchronizer at the release therefore causes a second copy once it
 arrives. A reference that followed the inverse of the synchronized toggle during reset would miss
-an update that reaches the second stage on the last edge of the reset. A ring reset returns
-the shadow registers to their defaults and flips the toggle once on the first ``ring_clk`` edge
-after release, so the engine takes the defaults.
+an update that reaches the second stage on the last edge of the reset. The update toggle has no
+asynchronous reset. While ``ring_rst_n`` is low it is cleared on each ``ring_clk`` edge, so a flip
+that announces an update stays for at least one ``ring_clk`` period, six ``clk`` periods, and the
+synchronizer sees it however soon after the update ``ring_rst_n`` is asserted. A clear from 1 is a
+flip of its own: the engine then copies the shadow registers, which hold still in the reset, and
+the copy equals the last one taken. On the first ``ring_clk`` edge after release the shadow
+registers take their defaults and the toggle flips once, so the engine takes the defaults. The
+toggle is unknown after power-up until ``ring_clk`` has had an edge with ``ring_rst_n`` low;
+either value serves, since the engine takes the shadow after ``rst_n`` whatever the toggle holds
+and then follows it.
 
 Scan
 ----

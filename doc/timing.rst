@@ -42,6 +42,17 @@ more than 4 ns, from placement estimates before the run. The two spare flops joi
 with insertion from 1.668 to 1.777 ns at the slow corner and a skew of 0.109 ns, and sign-off's
 clock skew reads 103.8 ps (103.7 ps before).
 
+Release 1.5's fix (run r35) rewired two spares and two pins of ``u_ring.update_toggle`` in metal
+and rerouted 7 nets. Shift mode's setup, the ring-to-``clk`` crossing, fell by 1.5 ps to +7.313 ns
+at the slow corner, since the new wires run beside the ring's registers; every other figure of
+sign-off's slack table is release 1.4's to the digit given, sign-off's clock skew reads 103.8 ps,
+and sign-off times 18,070 endpoints, the toggle's two reset checks fewer. ``ring_rst_n`` now reaches
+the toggle's data pin through the spare ``nand2`` and inverter, a path on ``ring_clk`` with the
+port's 20 ns budget and, from the fix plan's placement estimate, 27.0 ns of setup and 0.90 ns of
+hold slack at the slow corner; the toggle's recovery and removal checks are gone with its reset.
+Release 2.1 made the same change on the 133 MHz grade (below); its shift setup fell by 0.5 ps to
++6.471 ns, and every other figure of the grade's tables stayed as it was.
+
 Every path into or out of an SRAM is timed with the kit's SRAM Liberty models, whose setup, hold
 and clock-to-output figures we could not check against silicon or a transistor-level run. Figures
 on those paths are estimates.

@@ -293,6 +293,55 @@ one cycle with ``corr_ready`` rising then, unless a new configuration waits for 
   RTL and final netlist, with nothing masked, 0 mismatches. ``make g133-lockstep-fault`` (an
   accumulator restarting from 1 after a scan) fails with port and memory mismatches.
 
+Releases 1.5 and 2.1
+--------------------
+
+Releases 1.5 and 2.1 share one RTL change (``eco/rtl_1_5.patch``: the ring's update toggle without
+an asynchronous reset, cleared on ``ring_clk`` while ``ring_rst_n`` is low) and one bench change
+(``eco/tb_1_5.patch``), written from the specification without reading the RTL patch. It adds a
+third part to ``reset_ring``, since sign-off takes at most twelve runs; it also runs alone.
+
+========================== ===================================================================
+Part (run)                 What it covers
+========================== ===================================================================
+``ring_reset_update``      ``ring_rst_n`` asserted 0.5 ns to 0.3 ns short of one ``clk`` period
+(``reset_ring``)           after a ``ring_clk`` edge with ``ring_update`` high, at five delays,
+                           after two and after three updates since the ring's release, with no
+                           ``clk`` edge and with one between: 20 cases, each after an ``rst_n``
+                           pulse and in traffic. The update (``N`` from 1 to 2) must be taken:
+                           the next ``corr_som`` waits 512 to 600 cycles for the clear and
+                           becomes cell 0 of ``m = 0`` under ``N = 2``; the dump after ``m = 39``
+                           is checked word by word; after the ring's release the defaults are
+                           taken with a clear. One ``ring_clk`` high phase is stretched by less
+                           than a ``clk`` period to place the edges, and the bench checks that
+                           the placement held
+========================== ===================================================================
+
+- On release 1.4's and release 2.0's sources ``reset_ring`` fails (130 errors, at 8.333 and 7.5 ns):
+  the five cases with three updates and no ``clk`` edge between fail, the next ``corr_som`` taken one
+  cycle after its offer; the other 15 pass. With ``eco/rtl_1_5.patch`` all 20 pass at both periods,
+  and every other run passes.
+- ``make p15-ring-reset-before`` and ``make g21-ring-reset-before``: the case alone on release 1.4's
+  and release 2.0's final netlists fails in the same five cases; ``make p15-ring-reset`` and ``make
+  g21-ring-reset`` pass on the fixed final netlists, as does sign-off's ``gatesim`` (run r35).
+- The planted fault ``eco/faults/toggle_async_clear.patch`` (the old asynchronous clear put back)
+  fails ``reset_ring``; it is a ``[[fault]]`` of both sign-offs.
+- Sign-off's bench, coverage and mutants on the new sources (run r35): all runs pass, 100% of lines
+  and branches with the same exclusion, mutants 30 of 30 and 19 of 20. The draw moved with the
+  changed file; its survivor is ``read_accumulator`` stuck at 0 in the high macro's enable of
+  ``bse_slice``, which enables the high macro for accumulator reads of cells that close in lanes 0
+  and 1. It changes no port and no memory word. ``make p15-lockstep-mutant`` plants it in release
+  1.5's RTL, and the lockstep check, which counts each cell's enables against the plan's table,
+  fails with 147,058 enable mismatches and no port or memory mismatch.
+- ``make p15-lockstep-netlist`` and ``make g21-lockstep-netlist``: release 1.4's RTL beside each
+  fixed final netlist, nothing masked, 0 mismatches. The lockstep bench resets the ring only at
+  start-up, with ``rst_n``.
+- ``make p15-xcheck`` and ``make g21-xcheck``: no unknown output after either reset released first.
+  The toggle is unknown until ``ring_clk`` has had an edge in the ring reset, which the check gives.
+- ``make p15-check-spares`` (against release 1.4's and 1.5's plans together) and ``make
+  g21-check-spares`` pass; their planted faults each fail (nine on release 1.5, eight on release 2.1,
+  whose plan uses no spare flop).
+
 Weaknesses
 ----------
 
@@ -337,3 +386,9 @@ Weaknesses
   ``saturation`` and ``make long-runs``.
 - The proof of the ``u_result.active`` mutant is two-state, on RTL, and treats the slices, the
   energy stage and the ring through their inputs alone.
+- The ring reset case runs with zero delays: its windows are placed at the ports, and the clock
+  trees' insertion would shift them. It tries one change of grid after two and three updates, holds
+  the ring reset for about 900 cycles rather than 600, and holds ``corr_som`` back for 25 to 30
+  cycles around the update edge, as the bench's rule for updates requires.
+- An assertion of ``ring_rst_n`` inside a ``ring_clk`` edge's setup window is not simulated.
+

@@ -244,6 +244,6 @@ doc/fix_1_5.png: $(P15_GDS) $(P15_EDITS) flow/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(P15_RESULTS)/6_final.def PICTURE_PNG=$@ \
 		PICTURE_NAMES="$$(python3 -c 'import json,sys; p=json.load(open(sys.argv[1])); \
 		print(" ".join(sorted({c["spare"] for c in p["cells"]} | {"u_ring.update_toggle$$_DFFE_PN0P_"})))' $(P15_PLAN))" \
-		PICTURE_NETS='fix15_*' PICTURE_AREA="0 880 160 1040" PICTURE_RESOLUTION=0.25 openroad -gui -exit flow/eco_picture.tcl
+		PICTURE_PREFIX=spare_c00_06_ PICTURE_NETS='fix15_*' PICTURE_AREA="0 880 160 1040" PICTURE_RESOLUTION=0.25 openroad -gui -exit flow/eco_picture.tcl
 
 p15-picture: doc/fix_1_5.png

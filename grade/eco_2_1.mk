@@ -237,6 +237,6 @@ doc/fix_2_1.png: $(G21_GDS) $(G21_EDITS) flow/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(G21_RESULTS)/6_final.def PICTURE_PNG=$@ \
 		PICTURE_NAMES="$$(python3 -c 'import json,sys; p=json.load(open(sys.argv[1])); \
 		print(" ".join(sorted({c["spare"] for c in p["cells"]} | {"u_ring.update_toggle$$_DFFE_PN0P_"})))' $(G21_PLAN))" \
-		PICTURE_NETS='fix21_*' PICTURE_AREA="60 880 240 1040" PICTURE_RESOLUTION=0.25 openroad -gui -exit flow/eco_picture.tcl
+		PICTURE_PREFIX=spare_c00_06_ PICTURE_NETS='fix21_*' PICTURE_AREA="60 880 240 1040" PICTURE_RESOLUTION=0.25 openroad -gui -exit flow/eco_picture.tcl
 
 g21-picture: doc/fix_2_1.png

@@ -8,13 +8,81 @@ hard macro in IHP SG13G2 at 120 MHz with eight 512x64 SRAMs.
 
 ![Routed block](doc/layout.png)
 
+## Releases 1.5 and 2.1
+
+Releases 1.5 and 2.1 mend one fault in both delivered layouts: an assertion of `ring_rst_n` within
+one `clk` period after a `ring_clk` edge with `ring_update` high lost that update whenever the
+number of updates since the ring's release was odd, because the asynchronous reset returned the
+ring's update toggle to 0 before the engine's synchronizer had sampled its flip. The toggle now has
+no asynchronous reset and is cleared on `ring_clk` while `ring_rst_n` is low, so every flip stays
+for at least one `ring_clk` period (`doc/plan.rst`, Resets). Release 1.5 is the 120 MHz block and
+replaces release 1.4; release 2.1 is the 133 MHz grade and replaces release 2.0. Nothing else
+changes: ports, pins, outline, timing budgets and `doc/interface.rst` are as before.
+
+![The fix of release 1.5](doc/fix_1_5.png)
+
+- The RTL change is `eco/rtl_1_5.patch` on release 1.4's sources, which both grades share. The
+  bench case `ring_reset_update` (`eco/tb_1_5.patch`, a part of the run `reset_ring`) asserts
+  `ring_rst_n` 0.5 ns to just under one `clk` period after an update edge, at two and three
+  updates since the release, with and without a `clk` edge between, in traffic. It fails on
+  release 1.4's and 2.0's sources and final netlists (the five odd-count cases without a `clk` edge
+  between) and passes on releases 1.5 and 2.1, RTL and final netlists.
+- Each fix is made in metal alone on the released layout (release 1.4's and release 2.0's final
+  databases): the toggle's reset pin moves to the tie-high net beside it, and a free spare `nand2`
+  and inverter of cluster `c00_06` gate its data pin with `ring_rst_n` (`eco/fix_1_5.v`,
+  `flow/fix_cone_plan.py`; `make p15-layout`, `make g21-layout`). No cell was added, removed or
+  moved; 7 nets were rerouted in each; no overflow, no router violation.
+- `signoff/altair_bse_1_5.toml` and `signoff/altair_bse_2_1.toml` take each grade's locked limits
+  and block file unchanged, name `ring_rst_n` among the crossings (`signoff/ring_reset.crossing.toml`,
+  scheme `other`, with its reason), hold ports, pins, pin order, outline, base layers and clock tree
+  to the start layout (`[frozen]`), and carry goals written from the fix plans before the layout
+  runs.
+
+| Target | Release 1.5 (run r35) | Release 2.1 (run r35) |
+|---|---|---|
+| Setup at the slow corner, 5% OCV, 250 ps uncertainty | +0.474 ns at 8.333 ns, as release 1.4 | +0.199 ns at 7.5 ns, as release 2.0 |
+| Hold at every corner | +0.158 ns slow, +0.103 ns typical, +0.059 ns fast | +0.246 ns slow, +0.134 ns typical, +0.069 ns fast |
+| Shift mode | setup +7.313 ns (1.5 ps less than release 1.4), hold +0.059 ns | setup +6.471 ns (0.5 ps less than release 2.0), hold +0.069 ns |
+| SRAM clock advance (the grade: at least 0.85 ns at the slow corner) | 0.375 ns, as release 1.4 | 0.984 ns slow, as release 2.0 (`make g21-clock-report`) |
+| No cell added, removed or moved; nets rerouted (goal at most 10) | 0, 0, 0; 7 | 0, 0, 0; 7 |
+| Base layers, ports, pins, outline and clock tree of the start | frozen check passed against release 1.4 | frozen check passed against release 2.0 |
+| Workload power (goal) | 47.90 mW (48.38 mW) | 53.18 mW (53.71 mW) |
+| IR drop at most 3% | 0.060% | 0.117% |
+| DRC and LVS | 0 markers with the main rules, LVS clean | 0 markers with the main rules, LVS clean |
+| The ring reset case | passes on the RTL and the final netlist, fails on release 1.4's | passes on the RTL and the final netlist, fails on release 2.0's |
+| Everything else equal to the release before | lockstep of release 1.4's RTL against the final netlist, nothing masked, 0 mismatches | the same, 0 mismatches |
+
+On the working tree both configurations gave **SIGNOFF PASS** (32 checks each, run r35). The own
+checks (`make p15-own-checks`, `make g21-own-checks`) cover the floorplan and scan targets,
+overflow, the clock report, the views against the flat layout, IR, the four-state reset, the long
+runs, scan shift, equivalence to the patched sources, the lockstep against release 1.4, the ring
+reset case on the final netlist and on the netlist before the fix, the spare check and its planted
+faults, and the cone proof and its fault. `views_1_5/` and `views_2_1/` hold the abstracts, timing
+models and free-spare lists; the abstracts equal releases 1.4's and 2.0's but for their first line.
+
+What is not, or only in part, for releases 1.5 and 2.1:
+
+- The sign-off's mutant draw on the new sources leaves one survivor in control logic (19 of 20
+  caught): `read_accumulator` stuck at 0 in the high macro's enable of `bse_slice`, which enables
+  the high macro for accumulator reads that don't need it. It changes no port, so no bench run sees
+  it; the lockstep check, which counts each cell's macro enables against the plan's table, fails on
+  it (`make p15-lockstep-mutant`, 147,058 enable mismatches, no port or memory mismatch), but the
+  sign-off does not count that check.
+- The ring reset case runs with zero delays; its windows are placed at the ports, and the clock
+  trees' insertion would shift them in silicon. It tries one change of grid (1 to 2 cells) after
+  two and three updates, and holds the ring reset for about 900 cycles, not 600.
+- An assertion of `ring_rst_n` that meets a `ring_clk` edge inside its setup window may take or drop
+  that edge's update; the sign-off lists the crossing on its reason alone.
+- The earlier weak points of releases 1.4 and 2.0 stand (below), among them the extra DRC rules and
+  density, left out of the sign-off run.
+
 ## Release 2.0
 
 Release 2.0 adds a 133 MHz grade of the engine: release 1.4's function, cycle for cycle at every
 port, closed at 7.5 ns at the slow corner as a layout of its own, on release 1.4's outline,
 keep-out, pins, layers and power grid, with every other target unchanged. The chip can take it in
 place of release 1.4 without a change to its floorplan. Releases 1.0 to 1.4 still rebuild and sign
-off from the same tree, and the 120 MHz block remains release 1.4.
+off from the same tree.
 
 ![The 133 MHz grade](doc/layout_133.png)
 
@@ -314,16 +382,19 @@ sources and signs it off with `signoff/altair_bse.toml` before it builds the ECO
 
 ## Targets and results
 
-Figures are release 1.3's, from run r23 (`runs/r23_spares_release_1_3.rst`), the whole sign-off of
-the spare ECO, unless another run is named. Release 1.2's (run r20), release 1.1's (run r16) and
-release 1.0's (runs r13 and r15) are the same but where the table says otherwise. SRAM timing and power rest on the kit's SRAM
+Figures are those of the 120 MHz block, release 1.5, from run r35 (`runs/r35_fix_1_5_2_1.rst`), the
+whole sign-off of its fix, unless another run is named; the 133 MHz grade's are in its release
+sections above. Release 1.4's (run r27) are the same to the digit given, release 1.3's (run r23)
+too but for setup (+0.481 ns), and release 1.2's (run r20), release 1.1's (run r16) and release
+1.0's (runs r13 and r15) are the same but where the table says otherwise. SRAM timing and power rest on the kit's SRAM
 Liberty models, so those figures are estimates of the memories' behaviour.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Compute clock 120 MHz at 1.08 V, 125 C, 5% OCV, setup uncertainty 250 ps | setup slack +0.481 ns (+0.488 ns in release 1.2, +0.499 ns in 1.0 and 1.1) | r23 |
-| Hold, uncertainty 50 ps, slow and fast corners | hold slack +0.059 ns (fast), +0.158 ns (slow) | r23 |
-| Ring clock and scan shift at 20 MHz | shift setup +7.314 ns, hold +0.059 ns | r23 |
+| Compute clock 120 MHz at 1.08 V, 125 C, 5% OCV, setup uncertainty 250 ps | setup slack +0.474 ns (+0.481 ns in release 1.3, +0.488 ns in 1.2, +0.499 ns in 1.0 and 1.1) | r35 |
+| Hold, uncertainty 50 ps, slow and fast corners | hold slack +0.059 ns (fast), +0.158 ns (slow) | r35 |
+| Ring clock and scan shift at 20 MHz | shift setup +7.313 ns, hold +0.059 ns | r35 |
+| A ring update taken whenever `ring_rst_n` follows it | the bench case `ring_reset_update` passes on the RTL and the final netlist (it fails on release 1.4's) | r35 |
 | Correlation inputs 3.75 ns outside, west edge | met in `func`; pins on the west edge | r23 |
 | Result outputs 3.3 ns outside, south edge | met in `func`; pins on the south edge below the hub | r23 |
 | Ring ports 20 ns, west half of the north edge | met; pins on the west half of the north edge | r23 |
@@ -333,16 +404,18 @@ Liberty models, so those figures are estimates of the memories' behaviour.
 | Outline fixed at RTL freeze, die at most 3,545,100 um2 | 3,545,024 um2 | r23 |
 | Keep-out, northeast, 1/5 width x 1/4 height | nothing of ours in the layout or the abstract | r23 |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing above Metal5 but the grid, nothing on TopMetal2 | r23 |
-| Static IR drop at most 3% per rail | 0.060% (sign-off, workload) | r23 |
-| Workload power (release 1.2: at most 55 mW, goal 53.2 mW set before the run) | 47.89 mW (47.88 mW in release 1.2, 76.65 mW in 1.1), typical corner | r23 |
-| No global-route overflow at any stage | 0 in every global route, the ECOs' incremental ones too | r23 |
-| DRC and LVS | 0 markers with the main rules, LVS clean | r23 |
-| About 30,000 cells (an estimate; 40,000 planned in the limits) | 19,807 synthesized (20,005 for release 1.1, 19,774 for 1.0), 23,083 placed in release 1.2 and 25,113 with the spares of 1.3, with 20 lanes | r23 |
+| Static IR drop at most 3% per rail | 0.060% (sign-off, workload) | r35 |
+| Workload power (release 1.2: at most 55 mW, goal 53.2 mW set before the run) | 47.90 mW (47.89 mW in release 1.3, 47.88 mW in 1.2, 76.65 mW in 1.1), typical corner | r35 |
+| No global-route overflow at any stage | 0 in every global route, the ECOs' incremental ones too | r35 |
+| DRC and LVS | 0 markers with the main rules, LVS clean | r35 |
+| About 30,000 cells (an estimate; 40,000 planned in the limits) | 19,807 synthesized (20,131 for release 1.5's sources, 20,005 for release 1.1, 19,774 for 1.0), 23,083 placed in release 1.2 and 25,113 with the spares of 1.3, with 20 lanes | r23, r35 |
 | Dump lanes, 20 planned | 20 | r01 |
 | Release 1.1 ECO: only its own cells change | 36 added, 28 removed, 0 moved, 109 nets rerouted; frozen check passed | r16 |
 | Release 1.2 ECO: only its own cells change (goals set before the run) | 156 added, 3 removed, 0 moved, 262 nets rerouted (at most 327); frozen check passed | r20 |
 | Release 1.3 spares: no cell moved or removed (goals from the plan, before the run) | 2030 added, 0 removed, 0 moved, 865 nets rerouted (at most 1151), 47.89 mW (at most 48.36); frozen check passed | r23 |
-| Timing models no more than a few ps better than the flat layout | at most 1 ps better, 10 ps worse, 66 comparisons | r23 |
+| Release 1.4 fix: metal alone (goals from the plan, before the run) | 0 added, 0 removed, 0 moved, 41 nets rerouted (at most 72), 47.90 mW (at most 48.38); frozen check passed | r27 |
+| Release 1.5 fix: metal alone (goals from the plan, before the run) | 0 added, 0 removed, 0 moved, 7 nets rerouted (at most 10), 47.90 mW (at most 48.38); frozen check passed | r35 |
+| Timing models no more than a few ps better than the flat layout | at most 1 ps better, 10 ps worse, 70 comparisons (`make p15-compare-views`; 66 in run r23) | r35 |
 
 ## RTL freeze and outline
 
@@ -360,13 +433,14 @@ core 2125.92 x 1629.18 um, with the keep-out in its northeast corner. `doc/plan.
 | `flow/` | floorplan, power grid, scan, clock tree, routing and view scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks and the power estimate |
 | `verif/` | the lockstep bench of releases 1.2 and 1.3 against 1.1, of 1.4 against 1.3 and of the grade against 1.4, the macro enable counter, and the proof of release 1.4's surviving mutant (`verif/proofs/`) |
-| `grade/` | the 133 MHz grade: its bench patch, design file, planted lockstep fault and make includes |
+| `grade/` | the 133 MHz grade: its bench patch, design files of releases 2.0 and 2.1, release 2.1's fix cut, planted lockstep fault and make includes |
 | `tools/` | synthesis script and the commands of the team's tools; see `tools/README.rst` |
-| `eco/` | the RTL and bench patches of releases 1.1, 1.2 and 1.4, their design files, release 1.4's fix cone and its cut, the planted faults and the make includes of the four ECOs |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 (`altair_bse_eco.toml`), 1.2 (`altair_bse_1_2.toml`), 1.3 (`altair_bse_1_3.toml`), 1.4 (`altair_bse_1_4.toml`) and the grade (`altair_bse_133.toml`), the block settings of the 120 MHz releases and of the grade, the locked limits of each grade and the list of open items (`signoff/pending`) |
+| `eco/` | the RTL and bench patches of releases 1.1, 1.2, 1.4 and 1.5 (1.5's serve release 2.1 too), their design files, the fix cones of releases 1.4 and 1.5 and their cuts, the planted faults and the make includes of the five ECOs |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 (`altair_bse_eco.toml`), 1.2 (`altair_bse_1_2.toml`), 1.3 (`altair_bse_1_3.toml`), 1.4 (`altair_bse_1_4.toml`) and the grade (`altair_bse_133.toml`), 1.5 (`altair_bse_1_5.toml`) and 2.1 (`altair_bse_2_1.toml`), the block settings of the 120 MHz releases and of the grade, the ring reset's crossing entry of releases 1.5 and 2.1, the locked limits of each grade and the list of open items (`signoff/pending`) |
 | `doc/` | plan, interface specification, design review, verification, integration notes, timing and congestion note, pictures |
 | `views/` | release 1.4's abstract, timing models and list of free spares, generated by `make p14-views` |
-| `views_133/` | the grade's abstract, timing models and spare list, generated by `make g133-views` |
+| `views_133/` | release 2.0's abstract, timing models and spare list, generated by `make g133-views` |
+| `views_1_5/`, `views_2_1/` | releases 1.5's and 2.1's abstracts, timing models and lists of free spares, generated by `make p15-views` and `make g21-views` |
 | `runs/` | run table (`runs/runs.csv`) and records of the runs that decided something |
 
 ## Tools needed
@@ -382,7 +456,8 @@ core 2125.92 x 1629.18 um, with the keep-out in its northeast corner. `doc/plan.
 ```
 make ci          # the test command: model checks; lock and design of releases 1.0 to 1.4; the
                  # grade's bench, coverage and mutants, its lockstep against release 1.4 and long
-                 # runs; the proof of release 1.4's surviving mutant; release 1.0's and the grade's
+                 # runs; releases 1.5's and 2.1's benches, coverage and mutants; the proof of
+                 # release 1.4's surviving mutant; release 1.0's and the grade's
                  # flow to placement with the floorplan and scan check, equivalence and early
                  # sign-off
 make gds views   # release 1.0 from the frozen sources to GDS and its views in build/flow/views
@@ -403,7 +478,12 @@ make g133-layout g133-views  # the 133 MHz grade to GDS with its spares, and its
 make g133-release-views      # copies the grade's abstract, timing models and spare list into views_133/
 make proof-result-active     # release 1.4's surviving mutant proved equivalent by k-induction
 make bench-133 bench-133-fault  # the grade's bench on release 1.4's RTL, and its planted fault
-make signoff     # releases 1.0 to 1.4 and the grade, each with its sign-off, then the own checks of
+make p15-cone p15-plan p15-plan-timing p15-goals  # release 1.5's cone on the spare masters, its
+                           # binding and tie plan, the plan's timing and the goals; g21- for 2.1
+make p15-layout p15-views  # the ring reset fix in metal on release 1.4's layout, and release 1.5's views
+make g21-layout g21-views  # the same fix on release 2.0's layout, and release 2.1's views
+make p15-release-views g21-release-views  # copies them into views_1_5/ and views_2_1/
+make signoff     # releases 1.0 to 1.5, 2.0 and 2.1, each with its sign-off, then the own checks of
                  # the ECOs and the grade
 make drc-full    # the kit's DRC deck with its extra rules on release 1.4 (over three hours)
 make drc-latchup # the latch-up rules LU.c and LU.c1 tile by tile (about 20 minutes)
@@ -411,7 +491,8 @@ make drc-latchup # the latch-up rules LU.c and LU.c1 tile by tile (about 20 minu
 
 The project's own checks cover what the sign-off command does not measure. Each has a target for
 release 1.0 (`check-layout`, ...), and one for each ECO (`eco-check-layout`, `p12-check-layout`,
-`p13-check-layout`, `p14-check-layout`, ...) and for the grade (`g133-check-layout`, ...);
+`p13-check-layout`, `p14-check-layout`, `p15-check-layout`, ...) and for the grade and its fix
+(`g133-check-layout`, `g21-check-layout`, ...);
 `make signoff` runs those of the ECOs and the grade.
 
 | Target | Check |
@@ -424,7 +505,7 @@ release 1.0 (`check-layout`, ...), and one for each ECO (`eco-check-layout`, `p1
 | `xcheck` | a four-state simulation in which no control output is unknown after reset |
 | `scan-shift` | a shift through every scan chain of the final netlist |
 | `long-runs` | bench runs too long for the sign-off's list: every accumulator saturated, the largest noise sum |
-| `eco-equivalence`, `p12-equivalence`, `p13-equivalence`, `p14-equivalence` | each ECO's final netlist against its patched RTL |
+| `eco-equivalence`, `p12-equivalence`, `p13-equivalence`, `p14-equivalence`, `p15-equivalence`, `g21-equivalence` | each ECO's final netlist against its patched RTL |
 | `lockstep`, `lockstep-netlist`, `lockstep-faults`, `p13-lockstep-netlist` | release 1.2's RTL and the final netlists of releases 1.2 and 1.3 against release 1.1's RTL, cycle by cycle, with macro words and enables; the planted faults |
 | `p14-lockstep`, `p14-lockstep-netlist`, `p14-lockstep-unmasked` | release 1.4's RTL and final netlist against release 1.3's RTL, with bit 37 of winner words left out and counted; the same without the mask must fail on that bit alone |
 | `p13-check-spares`, `p13-check-spares-faults` | every spare where the plan puts it, inputs tied, outputs open, every cell within reach; four planted faults |
@@ -435,6 +516,9 @@ release 1.0 (`check-layout`, ...), and one for each ECO (`eco-check-layout`, `p1
 | `g133-lockstep`, `g133-lockstep-netlist`, `g133-lockstep-fault` | the grade's RTL and final netlist against release 1.4's RTL, nothing masked; a planted accumulator fault must fail |
 | `g133-check-spares`, `g133-check-spares-faults` | the grade's spares as its plan puts them, every cell within reach; the planted faults |
 | `bench-133`, `bench-133-fault` | the grade's bench on release 1.4's RTL at 7.5 ns; the planted fault of the held-scan flag must fail in the new parts |
+| `p15-ring-reset`, `p15-ring-reset-before`, `g21-ring-reset`, `g21-ring-reset-before` | the bench case `ring_reset_update` on the fixed final netlists must pass, and on releases 1.4's and 2.0's must fail |
+| `p15-lockstep-netlist`, `g21-lockstep-netlist`, `p15-lockstep-mutant` | the final netlists of releases 1.5 and 2.1 against release 1.4's RTL, nothing masked; the sign-off draw's surviving mutant must fail on the enables |
+| `p15-check-spares`, `p15-check-spares-faults`, `g21-check-spares`, `g21-check-spares-faults`, `p15-cone-fault`, `g21-cone-fault` | the spares that the fixes use wired as their plans say, the rest as before, with planted faults; the cone proof fails on a copy with a nor2 for the nand2 |
 | `proof-result-active`, `proof-result-active-fault` | release 1.4 against its surviving mutant by k-induction; two planted faults must fail with a counterexample |
 
 `build/` may be a link to a folder on a cache disk. A stage is redone when the content of its
