@@ -32,3 +32,5 @@ r33,74b2792,release,0.199,0.000,0.069,0,0,444670,20709,r33_release_2_0.rst
 r34,74b2792,drc-full,,,,,0,,,r34_full_drc_133.rst
 r35,6069ad8,eco-signoff release 1.5,0.474,0.000,0.059,0,0,432947,20131,r35_fix_1_5_2_1.rst
 r35,6069ad8,eco-signoff release 2.1,0.199,0.000,0.069,0,0,444670,20529,r35_fix_1_5_2_1.rst
+r36,49b0422,release 1.5,0.474,0.000,0.059,0,0,432947,20131,r36_release_1_5_2_1.rst
+r36,49b0422,release 2.1,0.199,0.000,0.069,0,0,444670,20529,r36_release_1_5_2_1.rst

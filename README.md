@@ -60,6 +60,13 @@ reset case on the final netlist and on the netlist before the fix, the spare che
 faults, and the cone proof and its fault. `views_1_5/` and `views_2_1/` hold the abstracts, timing
 models and free-spare lists; the abstracts equal releases 1.4's and 2.0's but for their first line.
 
+Releases 1.5 and 2.1 are commit `49b0422`. In a fresh clone of it, `make signoff` rebuilt every
+layout and signed off releases 1.0 to 1.5, 2.0 and 2.1 with their own configurations (**SIGNOFF
+PASS**, 30, 32, 32, 32, 33, 32, 33 and 33 checks), with every own check passing (9, 12, 11, 15, 18,
+16 and 15 of as many), in 123 minutes; the final DEFs came out byte for byte as in the working tree.
+The release runs (`signoff run signoff/altair_bse_1_5.toml --release`, and the same for 2.1) then
+gave **SIGNOFF PASS** with nothing pending (run r36, `runs/r36_release_1_5_2_1.rst`).
+
 What is not, or only in part, for releases 1.5 and 2.1:
 
 - The sign-off's mutant draw on the new sources leaves one survivor in control logic (19 of 20
