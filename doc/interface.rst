@@ -191,7 +191,7 @@ of step. The engine therefore frames the stream:
   low. It first processes each missing cell with ``I = Q = 0``, counts each
   such cell as *missing*, and runs a dump if one is due. It then processes the
   held correlation as cell 0 of the next millisecond. When no dump runs,
-  ``corr_ready`` is high again in cycle ``P + 3``, ``P`` being the held
+  ``corr_ready`` is high again in cycle ``P + 1``, ``P`` being the held
   correlation's processing cycle (see `Held scans`_), unless a taken
   configuration is waiting for its ``corr_som``.
 - A correlation without ``corr_som`` after ``N`` cells of the millisecond in
@@ -492,7 +492,7 @@ runs on the ring's configuration, whatever number of updates came before.
 ``ring_rst_n`` is asserted asynchronously and acts as described for the ring.
 The engine is not reset. It keeps its configuration until the first
 ``ring_clk`` edge after the release, then takes the defaults, which come into
-force like any new configuration unless they are already in force. After either reset alone the two domains
+force like any new configuration unless they were the last value taken. After either reset alone the two domains
 agree on the configuration.
 
 
