@@ -453,7 +453,9 @@ core 2125.92 x 1629.18 um, with the keep-out in its northeast corner. `doc/plan.
 ## Tools needed
 
 - the `signoff` command, which is the project's sign-off; only its SIGNOFF PASS signs the block off
-- OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`
+- OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`, and a Python with the
+  klayout module in `$PYTHON_EXE` (`.ci/run` takes /opt/orfs/flow, /opt/pdk and /opt/eda/bin/python3
+  where these are unset)
 - OpenROAD, Verilator, KLayout, Python 3, and Yosys with SymbiYosys and Yices for the proof
 - the team's synthesis, place-and-route, simulation and equivalence tools, listed with their
   versions and steps in `tools/README.rst`
